@@ -2,9 +2,13 @@ include = "signoff/pdet.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed database before the ECO is judged with -D final=5_route, for its parasitics
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/pdet/1_synth.v"
-odb = "build/pdet/6_final.odb"
+odb = "build/pdet/$final.odb"
 gds = "build/pdet/6_final.gds"
 
 # pad cells by corner
@@ -83,16 +87,20 @@ name = ["out_data*", "out_clk", "out_valid", "spi_miso", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
-# tester pins at speed in capture and bist, half the core period
+# Tester pins at speed in capture and bist, half the core period from the mean clock arrival. The tester holds
+# its inputs steady across the capture pulses and strobes the outputs in the next shift, so these budgets only
+# bound the paths.
 [[timing.port]]
 name = ["adc_data*", "adc_frame", "spi_sclk", "spi_cs_n", "spi_mosi"]
 modes = ["capture", "bist"]
 input_pct = [0.0, 50.0]
+against = "mean"
 
 [[timing.port]]
 name = ["out_data*", "out_clk", "out_valid", "spi_miso", "irq"]
 modes = ["capture", "bist"]
 output_pct = [0.0, 50.0]
+against = "mean"
 
 # outputs of the stopped core in tap mode, given the TDO budget
 [[timing.port]]
@@ -110,3 +118,51 @@ load_ff = 5000
 [[timing.macro_pin]]
 name = ["u_pad_e_out_data_*/pad", "u_pad_e_out_clk/pad", "u_pad_e_out_valid/pad", "u_pad_n_spi_miso/pad", "u_pad_n_irq/pad", "u_pad_n_tap_tdo/pad"]
 reason = "the board's 5 pF load on every output, above the pad's Liberty max_capacitance but inside its delay tables"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n"]
+reason = "in test mode the reset synchronizers pass the pin straight through, so that no scan flop drives a clear; the tester holds rst_n high while it captures"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "tap_trst_n"]
+to = ["u_core.u_rst_adc.stage[*]_reg", "u_core.u_rst_tap.stage[*]_reg"]
+reason = "each pin clears its reset synchronizer at once, which releases two edges of the domain's clock later"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "tap_trst_n"]
+to = ["u_core.u_tap.*"]
+reason = "the TAP clears at once from either pin, as TRST must, and its flops stay in a synchronous clear until u_rst_tap releases two TCK edges later, so the release of the pin never changes a next state; bench runs resets and tap"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.hold_flag_reg", "u_core.u_mbist.done_reg_reg", "u_core.u_tap.bist_mode_reg_reg", "u_core.u_tap.start_toggle_reg"]
+reason = "a toggle or level flag into a sync_2ff of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.hold[*]_reg"]
+to = ["u_core.u_capture.frame[*]_reg"]
+reason = "the ADC word is held in u_capture.hold and taken on the core clock only after its toggle flag has passed u_sync_flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.pass_reg[*]_reg"]
+to = ["u_core.u_tap.dr_shift[*]_reg"]
+reason = "the pass bits are stable once done is set, and Capture-DR takes them only while the synchronized done reads 1"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch wherever a scan chain passes between the adc_clk branch, the gated branches and the free branch, open in the low phase of the clock before it"
+
+# Scan flops and chain ends added in the layout
+[[inserted]]
+hold = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "u_core.u_scan_out_*/A" = 0 }
+stage = "layout"
+reason = "the flow swaps every core_clk and adc_clk flop for a scan flop and stitches the chains to the scan-out buffers, which the RTL ties low; test_mode is 0 in functional mode"
