@@ -1,0 +1,153 @@
+# Activ, GatPoly and Metal1 fill
+import sys
+import time
+
+import pya
+
+source = input  # noqa: F821, set by klayout -rd
+target = output  # noqa: F821, set by klayout -rd
+
+ACTIV_FILL = (1, 22)
+GATPOLY_FILL = (5, 22)
+METAL1 = 8
+METAL1_FILL = (8, 22)
+EDGE_SEAL = (39, 0)
+METAL_AND_VIA = {8, 10, 30, 50, 67, 126, 134, 19, 29, 49, 66, 125, 133}
+GRID_UM = 0.005
+TILE_UM = 200.0
+
+# Keep front-end fill 1.0 um off every cell outline and the seal ring, and Metal1 fill 0.4 um off them and off every
+# Metal1 shape. Each unit below adds half its own gap (0.5 um or more) around its shapes, so front-end fill ends up at
+# least 1.5 um from a cell (AFil.i, the largest front-end fill spacing) and Metal1 fill at least 1.0 um from Metal1.
+FRONT_END_SPACE_UM = 1.0
+METAL1_SPACE_UM = 0.4
+
+# Fill units in um: step, then shapes inside the step box. GatPoly crosses Activ with 0.3 um end caps, as in the
+# kit's own pattern, and every shape is 5 um or less on a side.
+FRONT_END_UNITS = [
+    (5.8, [(ACTIV_FILL, (0.8, 0.5, 5.0, 5.3)), (GATPOLY_FILL, (0.5, 1.0, 5.3, 4.8))]),
+    (3.4, [(ACTIV_FILL, (0.8, 0.5, 2.6, 2.9)), (GATPOLY_FILL, (0.5, 1.0, 2.9, 2.4))]),
+]
+METAL1_UNITS = [
+    (6.0, [(METAL1_FILL, (0.6, 0.6, 5.4, 5.4))]),
+    (3.6, [(METAL1_FILL, (0.6, 0.6, 3.0, 3.0))]),
+]
+
+start = time.time()
+layout = pya.Layout()
+layout.read(source)
+tops = layout.top_cells()
+if len(tops) != 1:
+    print(f"fill_frontend: FAIL, {source} has {len(tops)} top cells")
+    sys.exit(1)
+top = tops[0]
+dbu = layout.dbu
+print(f"fill_frontend: read {source}, top cell {top.name}")
+
+
+def um(value):
+    return round(value / dbu)
+
+
+# Find the seal ring and the cells that hold only metal and vias (routing vias, metal fill)
+seal_layer = layout.find_layer(*EDGE_SEAL)
+metal_only = {}
+seal_cells = set()
+for cell in layout.each_cell():
+    layers = {layout.get_info(index).layer for index in layout.layer_indexes() if not cell.bbox(index).empty()}
+    metal_only[cell.cell_index()] = layers <= METAL_AND_VIA
+    if seal_layer is not None and not cell.bbox(seal_layer).empty():
+        seal_cells.add(cell.cell_index())
+
+# Fill only inside the seal ring
+if seal_layer is None:
+    print("fill_frontend: FAIL, no seal ring (EdgeSeal 39/0) in the layout")
+    sys.exit(1)
+seal = pya.Region(top.begin_shapes_rec(seal_layer))
+seal.merge()
+frame = seal.holes()
+if frame.is_empty():
+    print("fill_frontend: FAIL, the seal ring encloses no area")
+    sys.exit(1)
+
+# Collect the outline of every placed cell but the seal ring and the metal-only cells
+outlines = pya.Region()
+skipped = 0
+for instance in top.each_inst():
+    index = instance.cell_index
+    if metal_only[index] or index in seal_cells:
+        skipped += 1
+        continue
+    outlines.insert(instance.bbox())
+outlines.merge()
+print(f"fill_frontend: {outlines.count()} outline polygons from {top.child_instances() - skipped} cells, "
+      f"{skipped} metal-only and seal ring instances left out")
+
+# Shape the areas to fill, taking the Metal1 of the top cell, the vias and the metal fill from the free area alone
+front_end_area = frame.sized(-um(FRONT_END_SPACE_UM)) - outlines.sized(um(FRONT_END_SPACE_UM))
+metal1 = pya.Region()
+for index in layout.layer_indexes():
+    if layout.get_info(index).layer == METAL1:
+        metal1.insert(pya.RecursiveShapeIterator(layout, top, index, frame - outlines, True))
+metal1_area = frame.sized(-um(METAL1_SPACE_UM)) - (outlines + metal1).sized(um(METAL1_SPACE_UM))
+print(f"fill_frontend: {front_end_area.area() * dbu * dbu:.0f} um2 open to front-end fill, "
+      f"{metal1_area.area() * dbu * dbu:.0f} um2 to Metal1 fill")
+
+# Work on the 5 nm manufacturing grid, so that every fill shape lands on it
+work = pya.Layout()
+work.dbu = GRID_UM
+to_grid = pya.ICplxTrans(dbu / GRID_UM)
+from_grid = pya.ICplxTrans(GRID_UM / dbu)
+
+
+def grid(value):
+    return round(value / GRID_UM)
+
+
+# Fill tile by tile, the large unit first and the small one in what is left
+def fill(name, area, units):
+    placed = work.create_cell(f"{name}_placed")
+    cells = []
+    for number, (step, shapes) in enumerate(units):
+        cell = work.create_cell(f"{name}_{number}")
+        for layer, (left, bottom, right, upper) in shapes:
+            cell.shapes(work.layer(*layer)).insert(pya.Box(grid(left), grid(bottom), grid(right), grid(upper)))
+        cells.append((cell, step))
+    area = area.transformed(to_grid)
+    box = area.bbox()
+    size = grid(TILE_UM)
+    for bottom in range(box.bottom, box.top, size):
+        for left in range(box.left, box.right, size):
+            remaining = area & pya.Region(pya.Box(left, bottom, left + size, bottom + size))
+            for cell, step in cells:
+                parts, untouched = pya.Region(), pya.Region()
+                unit = pya.Box(0, 0, grid(step), grid(step))
+                placed.fill_region(remaining, cell.cell_index(), unit, None, parts, pya.Vector(), untouched)
+                remaining = parts + untouched
+
+    # Count the units, then turn them into plain shapes
+    counts = {cell.cell_index(): 0 for cell, _ in cells}
+    for instance in placed.each_inst():
+        counts[instance.cell_index] += instance.size()
+    made = [f"{counts[cell.cell_index()]} of {step:g} um" for cell, step in cells]
+    placed.flatten(True)
+    print(f"fill_frontend: {name} units placed, {', '.join(made)}")
+    return placed
+
+
+front_end = fill("front_end", front_end_area, FRONT_END_UNITS)
+print(f"fill_frontend: front-end fill done after {time.time() - start:.0f} s")
+metal1_fill = fill("metal1", metal1_area, METAL1_UNITS)
+print(f"fill_frontend: Metal1 fill done after {time.time() - start:.0f} s")
+
+# Copy the fill into the top cell as plain shapes
+for placed, layers in ((front_end, (ACTIV_FILL, GATPOLY_FILL)), (metal1_fill, (METAL1_FILL,))):
+    for layer in layers:
+        shapes = pya.Region(placed.shapes(work.layer(*layer))).transformed(from_grid)
+        top.shapes(layout.layer(*layer)).insert(shapes)
+        print(f"fill_frontend: {layer[0]}/{layer[1]} {shapes.count()} shapes, {shapes.area() * dbu * dbu:.0f} um2")
+
+save = pya.SaveLayoutOptions()
+save.write_context_info = False
+layout.write(target, save)
+print(f"fill_frontend: wrote {target} after {time.time() - start:.0f} s")
