@@ -83,8 +83,14 @@ outlines.merge()
 print(f"fill_frontend: {outlines.count()} outline polygons from {top.child_instances() - skipped} cells, "
       f"{skipped} metal-only and seal ring instances left out")
 
-# Shape the areas to fill, taking the Metal1 of the top cell, the vias and the metal fill from the free area alone
-front_end_area = frame.sized(-um(FRONT_END_SPACE_UM)) - outlines.sized(um(FRONT_END_SPACE_UM))
+# Shape the areas to fill, clear of any fill already there, so that a second run keeps its distance from the first.
+# Metal1 of the top cell, the vias and the metal fill is collected from the free area alone.
+front_end = pya.Region()
+for layer in (ACTIV_FILL, GATPOLY_FILL):
+    index = layout.find_layer(*layer)
+    if index is not None:
+        front_end.insert(top.begin_shapes_rec(index))
+front_end_area = frame.sized(-um(FRONT_END_SPACE_UM)) - (outlines + front_end).sized(um(FRONT_END_SPACE_UM))
 metal1 = pya.Region()
 for index in layout.layer_indexes():
     if layout.get_info(index).layer == METAL1:
