@@ -1,0 +1,203 @@
+#!/usr/bin/env bash
+# Idle power against full load
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+netlist=${1:-${NETLIST:-build/pdet/6_final.v}}
+database=${2:-${DATABASE:-build/pdet/6_final.odb}}
+out=${POWER_DIR:-build/power}
+threads=${THREADS:-4}
+idle_test=${IDLE_TEST:-idle}
+limit_pct=15
+mkdir -p "$out"
+
+fail() {
+    echo "idle_power: FAIL, $*"
+    exit 1
+}
+
+# Check the inputs
+for file in "$netlist" "$database" design.json tests/power/power_dump.sv; do
+    [ -f "$file" ] || fail "no $file"
+done
+echo "idle_power: netlist $netlist, database $database"
+
+# Read the bench from design.json
+bench() {
+    python3 -c "import json, sys; bench = json.load(open('design.json'))['bench']; print(eval(sys.argv[1]))" "$1"
+}
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || fail "design.json unreadable"
+bench_files=$(bench "' '.join(bench['files'])")
+bench_flags=$(bench "' '.join(['-I' + d for d in bench['inc']] + ['-D' + d for d in bench.get('defines') or []])")
+timescale=$(bench "bench.get('timescale') or '1ns/1ps'")
+period_ns=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+# Build cell models from the typical Liberty
+cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+cell_models=$out/cells_liberty.v
+if [ ! -f "$cell_models" ] || [ "$cell_liberty" -nt "$cell_models" ]; then
+    echo "idle_power: building cell models from $cell_liberty"
+    yosys -q -p "read_liberty -ignore_miss_func $cell_liberty; write_verilog -noattr $cell_models.$$" \
+        || fail "yosys could not read $cell_liberty"
+    mv "$cell_models.$$" "$cell_models"
+fi
+
+# The clock gate has no Liberty function, and the bond pads no function at all
+kit_refs=$PDK_ROOT/ihp-sg13g2/libs.ref
+models=(
+    "$cell_models"
+    tests/sims/sg13g2_slgcp_1.v
+    tests/sims/bondpad_70x70.v
+    "$kit_refs/sg13g2_io/verilog/sg13g2_io.v"
+    "$kit_refs/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+    "$kit_refs/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+    "$kit_refs/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+    "$kit_refs/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
+
+# Build the bench around a design, skipping the build when its sources are unchanged. Cells get names such as
+# _1657_ from synthesis, and a default build would leave those out of the dump.
+build() {
+    local name="$1"
+    shift
+    local sources=("${models[@]}" "$@" $bench_files tests/power/power_dump.sv)
+    local flags=(--binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN
+        -DFUNCTIONAL $bench_flags --timescale "$timescale" --top-module power_dump)
+    local key
+    key=$( (echo "${flags[@]}"; cat "${sources[@]}") | sha1sum | cut -c1-16)
+    if [ -x "$out/obj_$name/power_$name" ] && [ "$(cat "$out/obj_$name/key" 2>/dev/null)" = "$key" ]; then
+        echo "idle_power: $name bench is up to date"
+        return 0
+    fi
+    echo "idle_power: building the $name bench with Verilator, log in $out/build_$name.log"
+    rm -rf "$out/obj_$name"
+    verilator "${flags[@]}" -Mdir "$out/obj_$name" -o "power_$name" -j "$threads" --build-jobs "$threads" \
+        "${sources[@]}" > "$out/build_$name.log" 2>&1 \
+        || fail "Verilator could not build the $name bench, see $out/build_$name.log"
+    echo "$key" > "$out/obj_$name/key"
+}
+
+figure() {
+    awk -v name="$2" '$1 == "FIGURE" && $2 == name { print $3 }' "$1"
+}
+
+bench_passed() {
+    grep -q "^BENCH PASS" "$1" && ! grep -q "BENCH FAIL" "$1"
+}
+
+# Take the windows from the RTL, which is cycle-exact with the netlist and far faster
+build rtl $rtl_files
+declare -A window
+for test in workload idle; do
+    log=$out/rtl_$test.log
+    echo "idle_power: running +test=$test on the RTL"
+    "$out/obj_rtl/power_rtl" +test=$test +period_ns=$period_ns > "$log" 2>&1
+    bench_passed "$log" || fail "+test=$test does not pass on the RTL, see $log"
+done
+window[load]="workload $(figure $out/rtl_workload.log load_start_ns) $(figure $out/rtl_workload.log load_end_ns)"
+case $idle_test in
+    idle) window[idle]="idle $(figure $out/rtl_idle.log idle_start_ns) $(figure $out/rtl_idle.log idle_end_ns)" ;;
+    workload) window[idle]=${window[load]} ;;
+    *) fail "IDLE_TEST must be idle or workload" ;;
+esac
+for run in load idle; do
+    read -r test from to <<< "${window[$run]}"
+    [[ "$from" =~ ^[0-9]+$ && "$to" =~ ^[0-9]+$ && $to -gt $from ]] \
+        || fail "no $run window in the RTL log of +test=$test"
+    echo "idle_power: $run window from +test=$test, $from ns to $to ns"
+done
+
+# Simulate the netlist and keep the chip's activity inside one window
+dump() {
+    local run="$1" test="$2" from="$3" to="$4"
+    local log=$out/netlist_$run.log
+    local vcd=$out/${test}_${from}_${to}.vcd.gz
+    local key
+    key=$(cat "$out/obj_netlist/key")-$(sha1sum < "$0" | cut -c1-8)
+    if [ -f "$vcd" ] && [ "$(cat "$vcd.key" 2>/dev/null)" = "$key" ]; then
+        echo "idle_power: $run activity reused from $vcd"
+        return 0
+    fi
+    rm -f "$vcd" "$vcd.key" "$out/$run.fifo"
+    mkfifo "$out/$run.fifo"
+
+    # Verilator cannot stop a dump, so the file is cut at the first time stamp past the window, and that time
+    # stamp is written as the window end, which becomes the last time that read_vcd sees. Changes of the bench
+    # and of signals inside the cell models are dropped, which halves the file. Every cell pin is kept, since
+    # each shares its code with a net of the chip or is named after its port.
+    (awk -v end_ps=$((to * 1000)) '
+        done { next }
+        body && /^#/ {
+            if (substr($0, 2) + 0 > end_ps) {
+                print "#" end_ps
+                done = 1
+                next
+            }
+            print
+            next
+        }
+        body {
+            code = /^[br]/ ? $2 : substr($0, 2)
+            if (code in keep) print
+            next
+        }
+        $1 == "$scope" {
+            depth++
+            if ($3 == "dut" && !chip) chip = depth
+        }
+        $1 == "$upscope" {
+            if (depth == chip) chip = 0
+            depth--
+        }
+        $1 == "$var" && chip && (depth == chip || depth == chip + 1 && $5 !~ /^(_|IQN?$)/) { keep[$4] = 1 }
+        $1 == "$enddefinitions" { body = 1 }
+        { print }
+        END { exit !done }' < "$out/$run.fifo" | gzip -1 > "$vcd") &
+    local cutter=$!
+
+    echo "idle_power: running +test=$test on the netlist, dumping $from ns to $to ns, log in $log"
+    local start=$SECONDS
+    "$out/obj_netlist/power_netlist" +test=$test +period_ns=$period_ns +power_from_ns=$from +power_to_ns=$to \
+        +power_vcd="$out/$run.fifo" > "$log" 2>&1
+    wait $cutter || { rm -f "$vcd" "$out/$run.fifo"; fail "the $run dump ends before $to ns, see $log"; }
+    rm -f "$out/$run.fifo"
+    echo "idle_power: $run netlist run took $((SECONDS - start)) s, $(du -h "$vcd" | cut -f1) of VCD"
+    bench_passed "$log" || fail "+test=$test does not pass on the netlist, see $log"
+
+    # The netlist must put the window where the RTL did
+    local figure_from figure_to
+    case $test in
+        workload) figure_from=load_start_ns; figure_to=load_end_ns ;;
+        idle) figure_from=idle_start_ns; figure_to=idle_end_ns ;;
+    esac
+    [ "$(figure $log $figure_from) $(figure $log $figure_to)" = "$from $to" ] \
+        || fail "the netlist gives the $run window as $(figure $log $figure_from) to $(figure $log $figure_to) ns"
+    echo "$key" > "$vcd.key"
+}
+
+build netlist "$netlist"
+pids=()
+dump load ${window[load]} &
+pids+=($!)
+if [ "${window[idle]}" != "${window[load]}" ]; then
+    dump idle ${window[idle]} &
+    pids+=($!)
+fi
+for pid in "${pids[@]}"; do
+    wait $pid || fail "a netlist run failed"
+done
+
+# Measure both windows on the extracted layout
+read -r test from to <<< "${window[load]}"
+load_vcd=$out/${test}_${from}_${to}.vcd.gz
+read -r test from to <<< "${window[idle]}"
+idle_vcd=$out/${test}_${from}_${to}.vcd.gz
+report=$out/idle_power
+[ "$idle_test" = idle ] || report=$out/idle_power_$idle_test
+echo "idle_power: measuring power with OpenROAD, log in $report.log"
+POWER_DB=$database POWER_SCOPE=power_dump/tb/dut POWER_LIMIT_PCT=$limit_pct LOAD_VCD=$load_vcd IDLE_VCD=$idle_vcd \
+    openroad -no_init -threads "$threads" -exit -log "$report.log" scripts/idle_power.tcl > /dev/null
+status=$?
+grep -E "^idle_power:" "$report.log" | tee "$report.rpt"
+grep -qE "^idle_power: (PASS|FAIL)" "$report.log" || fail "OpenROAD gave no verdict, see $report.log"
+exit $status
