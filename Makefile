@@ -2,11 +2,11 @@
 
 THREADS ?= 4
 LANES ?= 6
-BUILD := build/pdet
+BUILD ?= build/pdet
 SCRATCH := build/flow
 LOGS := $(BUILD)/logs
 
-export THREADS LANES
+export THREADS LANES BUILD
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)

@@ -39,14 +39,15 @@ set root_x [expr {($west_edge + $east_edge) / 2}]
 set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
 puts [format "cts: root at (%.2f, %.2f) um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-# Put the three clock gates and the ADC clock mux side by side at the root
+# Put the five clock gates and the ADC clock mux side by side at the root
 set root_cells {}
-foreach name {u_core.u_cg_array.u_cell u_core.u_cg_metric.u_cell u_core.u_cg_replay.u_cell u_core.u_mux_adc.u_cell} {
+foreach name {u_core.u_cg_array.u_cell u_core.u_cg_metric.u_cell u_core.u_cg_replay.u_cell u_core.u_cg_regs.u_cell
+        u_core.u_cg_capture.u_cell u_core.u_mux_adc.u_cell} {
     lappend root_cells [$block findInst $name]
 }
 set step [expr {round(12.0 * $dbu)}]
 set row [expr {round($row_height * $dbu)}]
-set x [expr {$root_x - 2 * $step}]
+set x [expr {$root_x - 3 * $step}]
 foreach inst $root_cells {
     $inst setLocation $x [expr {$root_y - $row}]
     $inst setPlacementStatus PLACED
@@ -60,6 +61,37 @@ foreach inst $root_cells {
 # Build the trees. IHP's fanout limit of 8 holds on clock nets too.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
     -distance_between_buffers 250 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
+
+# Split any tree net that the builder left over the fanout limit, by position, under one buffer a group
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]) / [llength $group] / $dbu}]
+        set y [expr {double([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / [llength $group] / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins [lmap load $group {lindex $load 2}] \
+            -buffer_name clk_split_$split -net_name clk_split_${split}_net -location [list $x $y]
+        incr split
+    }
+}
+puts "cts: $split buffers split tree nets over a fanout of 8"
 
 # Drive the trunk from a buffer beside the pad, and each root cell's branch from a buffer beside it, so that
 # neither the pad nor a gate drives a long wire
@@ -78,7 +110,7 @@ proc buffer_beside {inst pin name} {
 }
 set pad [$block findInst u_pad_s_core_clk]
 buffer_beside $pad p2c clk_trunk_drive
-foreach inst $root_cells branch {array metric replay adc} {
+foreach inst $root_cells branch {array metric replay regs capture adc} {
     buffer_beside $inst [expr {$branch eq "adc" ? "X" : "GCLK"}] clk_${branch}_drive
 }
 
@@ -190,7 +222,13 @@ proc delay_cell {input pins} {
 
 proc balance {net} {
     global target window
-    foreach cell [lindex [below $net] 1] {
+    lassign [below $net] found cells
+    foreach pin $found {
+        if {$target - [arrival $pin] > $window} {
+            delay_cell [sta::sta_to_db_pin $pin] [list $pin]
+        }
+    }
+    foreach cell $cells {
         lassign $cell input output
         set pins [cone $output]
         if {![llength $pins]} {

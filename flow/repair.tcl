@@ -18,6 +18,16 @@ proc report_slack {when} {
         [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
 
+# Buffer the test control nets once. Every mode holds test_mode or scan_en constant, so repair would
+# otherwise leave scan_en on one gate with over 4,500 loads.
+if {$mode eq "func"} {
+    unset_case_analysis $test_mode_pin
+    repair_design
+    set_case_analysis 0 $test_mode_pin
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Repair setup at the slow corner, then hold at both corners with a small margin
 report_slack "before repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

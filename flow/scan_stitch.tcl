@@ -5,7 +5,8 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 
 # Name each flop's clock branch after the cell that drives its clock net
-set branch_order {u_core.u_mux_adc.u_cell free u_core.u_cg_array.u_cell u_core.u_cg_metric.u_cell u_core.u_cg_replay.u_cell}
+set branch_order {u_core.u_mux_adc.u_cell free u_core.u_cg_capture.u_cell u_core.u_cg_regs.u_cell u_core.u_cg_array.u_cell
+    u_core.u_cg_metric.u_cell u_core.u_cg_replay.u_cell}
 set branch_flops {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {

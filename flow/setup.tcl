@@ -1,7 +1,7 @@
 # Flow settings for pdet
 
 set design pdet_chip
-set build_dir build/pdet
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/pdet"}]
 set report_dir $build_dir/reports
 
 # Kit and platform

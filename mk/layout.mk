@@ -2,16 +2,22 @@
 
 LAYOUT := build/layout
 REPAIR_MODES := func shift capture bist tap
+ECO_MODES ?= func capture bist shift tap
 
 $(call stage_key,cts,flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/repair.tcl $(SDC),)
 $(call stage_key,route,flow/setup.tcl flow/corners.tcl flow/route.tcl $(SDC),)
+empty :=
+space := $(empty) $(empty)
+$(call stage_key,eco,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC),$(subst $(space),-,$(ECO_MODES)))
 $(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl scripts/stream_gds.py,)
 
-.PHONY: cts route finish layout check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault \
+.PHONY: cts route eco finish layout check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault \
+	check-top-layer check-top-layer-fault \
 	check-tm2-spacing check-tm2-spacing-fault check-layout
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.gds
 layout: finish
 
@@ -38,7 +44,24 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl > /dev/null
 	@grep -E "^route:|^\[INFO DRT-0267\]|^\[INFO ANT-0002\]" $(LOGS)/5_route.log
 
-$(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(BUILD)/finish.key
+# Repair timing on the routed database, one mode a round, each on the sign-off extraction of the last round
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
+	@mkdir -p $(LOGS)
+	@from=5_route; for mode in $(ECO_MODES); do \
+		echo "eco: extracting $$from.odb, log in $(BUILD)/eco_$$mode/signoff.log"; \
+		mkdir -p $(BUILD)/eco_$$mode; \
+		signoff run signoff/pdet.toml --only parasitics -D build=$(BUILD) -D final=$$from --out $(BUILD)/eco_$$mode/signoff \
+			> $(BUILD)/eco_$$mode/signoff.log 2>&1; \
+		test -s $(BUILD)/eco_$$mode/signoff/parasitics/slow_1p08V_125C.spef || { \
+			echo "eco: FAIL, no extraction of $$from.odb"; exit 1; }; \
+		echo "eco: repair in $$mode mode, log in $(LOGS)/5_eco_$$mode.log"; \
+		MODE=$$mode FROM_DB=$(BUILD)/$$from.odb TO_DB=$(BUILD)/5_eco_$$mode.odb SPEF_DIR=$(BUILD)/eco_$$mode/signoff/parasitics \
+			$(OPENROAD) -log $(LOGS)/5_eco_$$mode.log flow/eco.tcl > /dev/null || exit 1; \
+		grep -E "^eco:" $(LOGS)/5_eco_$$mode.log; \
+		from=5_eco_$$mode; \
+	done; cp $(BUILD)/$$from.odb $@
+
+$(BUILD)/6_final.gds: $(BUILD)/5_eco.odb $(BUILD)/finish.key
 	@mkdir -p $(LOGS)
 	@echo "finish: log in $(LOGS)/6_finish.log"
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl > /dev/null
@@ -93,4 +116,21 @@ check-tm2-spacing-fault:
 	@echo "check-tm2-spacing-fault: PASS, the check caught the close lines"
 
 check-layout: check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault check-tm2-spacing \
-	check-tm2-spacing-fault
+	check-tm2-spacing-fault check-top-layer check-top-layer-fault
+
+# Signal and clock nets no higher than Metal5, port pins above it only on their bond pads
+check-top-layer: $(BUILD)/6_final.gds
+	openroad -python -no_init -exit scripts/top_layer.py $(BUILD)/6_final.odb 2>&1 | grep -E "^top_layer"; \
+		exit $${PIPESTATUS[0]}
+
+# The check must reject a wire, a special wire and a port pin above Metal5
+check-top-layer-fault: $(BUILD)/6_final.gds
+	@mkdir -p $(LAYOUT)
+	openroad -python -no_init -exit tests/top_layer_fault.py $(BUILD)/6_final.odb $(LAYOUT)/top_layer_fault.odb \
+		2>&1 | grep -E "^top_layer_fault"
+	@if openroad -python -no_init -exit scripts/top_layer.py $(LAYOUT)/top_layer_fault.odb > $(LAYOUT)/top_layer_fault.log 2>&1; then \
+		grep -E "^top_layer" $(LAYOUT)/top_layer_fault.log; echo "check-top-layer-fault: FAIL, the check passed the damaged layout"; exit 1; fi
+	@grep -E "^top_layer" $(LAYOUT)/top_layer_fault.log
+	@[ $$(grep -c "^top_layer: .*\(wire\|pin\)" $(LAYOUT)/top_layer_fault.log) -eq 3 ] || { \
+		echo "check-top-layer-fault: FAIL, the check missed one of the three faults"; exit 1; }
+	@echo "check-top-layer-fault: PASS, the check caught all three faults"

@@ -4,12 +4,13 @@ patience = 4
 
 # The routed database before the ECO is judged with -D final=5_route, for its parasitics
 [vars]
+build = "build/pdet"
 final = "6_final"
 
 [files]
-synth = "build/pdet/1_synth.v"
-odb = "build/pdet/$final.odb"
-gds = "build/pdet/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$final.odb"
+gds = "$build/6_final.gds"
 
 # pad cells by corner
 [[corner]]
@@ -87,20 +88,16 @@ name = ["out_data*", "out_clk", "out_valid", "spi_miso", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
-# Tester pins at speed in capture and bist, half the core period from the mean clock arrival. The tester holds
-# its inputs steady across the capture pulses and strobes the outputs in the next shift, so these budgets only
-# bound the paths.
+# tester pins at speed in capture and bist, half the core period
 [[timing.port]]
 name = ["adc_data*", "adc_frame", "spi_sclk", "spi_cs_n", "spi_mosi"]
 modes = ["capture", "bist"]
 input_pct = [0.0, 50.0]
-against = "mean"
 
 [[timing.port]]
 name = ["out_data*", "out_clk", "out_valid", "spi_miso", "irq"]
 modes = ["capture", "bist"]
 output_pct = [0.0, 50.0]
-against = "mean"
 
 # outputs of the stopped core in tap mode, given the TDO budget
 [[timing.port]]

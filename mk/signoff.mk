@@ -1,0 +1,14 @@
+# Full sign-off, then the project's own checks on the same layout
+
+OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault
+
+.PHONY: signoff own-checks
+
+signoff: $(BUILD)/6_final.gds
+	@mkdir -p build/own
+	signoff run signoff/pdet.toml -j $(THREADS) 2>&1 | tee build/own/signoff.log; status=$${PIPESTATUS[0]}; \
+	bash scripts/own_checks.sh $(OWN_CHECKS); own=$$?; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+own-checks: $(BUILD)/6_final.gds
+	bash scripts/own_checks.sh $(OWN_CHECKS)

@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# Project checks on the final layout
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/own
+passed=0
+failed=0
+failures=""
+
+# Run each make target in turn and count it
+for target in "$@"; do
+  echo "own_checks: $target"
+  start=$SECONDS
+  if make --no-print-directory "$target" > "build/own/$target.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "own_checks: $target passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $target"
+    echo "own_checks: $target FAILED in $((SECONDS - start)) s, last lines:"
+    tail -n 20 "build/own/$target.log"
+  fi
+done
+
+[ -z "$failures" ] || echo "own_checks: failed:$failures"
+echo "own_checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
