@@ -170,6 +170,17 @@ kit's rule deck and placement, and each of them changed the design.
        which the reference model treats as timing dependent.
      - Placement timing at the slow corner, with the path at +6.71 ns in a LANES = 8 placement and core_clk met in
        runs 4 and 5 (+0.024 ns in run 5). These rest on placement parasitics and are estimates until routing.
+   * - R21
+     - Idle power measured 25.5% of full load on the final netlist of run 6 (typical corner, extracted, idle and
+       workload runs of the testbench), against 15%. The register file (2.62 mW) and the core side of capture
+       (1.99 mW) ran on the free branch with their clock pins toggling every cycle, and the free branch's part of
+       the tree drew most of the 5.05 mW of clock power in idle. Logic behind the three gates drew under 0.01 mW.
+     - high
+     - Two more gates at the root, ``u_cg_regs`` and ``u_cg_capture``, whose enables are the conditions under which
+       any of their registers changes (doc/spec.rst, Clock gating). They also open in reset, which a two-state
+       simulation otherwise never applies to a gated register.
+     - ``scripts/idle_power.sh`` on the final netlist of the next layout run; all bench runs pass on the RTL with
+       the gates, and the sign-off's equiv and rtl checks prove the netlist against it.
 
 Two figures remain estimates. Hold buffers on the SRAM inputs are estimated at 1.1% to 3.2% of the synthesized cell
 area against the 8% limit. The slow corner sets them, since it needs 0.85 to 0.97 ns of hold on address, data and

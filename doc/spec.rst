@@ -302,10 +302,13 @@ cycle 2 and break the decision latency. They read 0 outside ``acc_valid``.
 Clock gating
 ------------
 
-Three clock gates (``clk_gate`` around ``sg13g2_slgcp_1``) sit at the root of the core clock tree. Each gate's
-enable is registered on the free branch or on its own branch, and it opens in the cycle after the enable rises.
-The replay gate also takes ``commit`` from the metric branch, because the one-cycle pulse would otherwise fall
-while the replay clock is stopped.
+Five clock gates (``clk_gate`` around ``sg13g2_slgcp_1``) sit at the root of the core clock tree. The array, metric
+and replay gates take an enable registered on the free branch or on their own branch, and open in the cycle after
+the enable rises. The replay gate also takes ``commit`` from the metric branch, because the one-cycle pulse would
+otherwise fall while the replay clock is stopped. The register and capture gates take the unregistered condition
+under which any of their registers changes, so each works as the registers' own enable: a register behind them
+loads at the edge that ends a cycle with the enable high, and holds its value otherwise. Both also open while
+their unit's reset is asserted, so that an asynchronous clear is also seen at a clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +325,16 @@ while the replay clock is stopped.
    * - ``u_cg_replay``
      - ``replay``, ``combiner``, ``out_port``, the four packet SRAMs
      - a commit, a sample write, a replay, ``bist_mode``
+   * - ``u_cg_regs``
+     - the register file, apart from ``rx_request``, ``stop_pulse`` and the ``irq`` output registers
+     - a host read or write, a commit, a coefficient acknowledge, each counted or flagged event, the core reset
+   * - ``u_cg_capture``
+     - the core side of capture, apart from ``u_sync_flag`` and ``flag_seen``
+     - a frame load, the four channel cycles and the pipeline behind them, a running stream, the receiver reset
 
-Each gate's test enable is ``scan_en``. Capture, SPI, registers, the BIST controller and the synchronizers stay on
-the free branch. The flops on each branch are counted under Idle power.
+Each gate's test enable is ``scan_en``. SPI, the BIST controller, the synchronizers, the reset synchronizers and the
+few registers named above stay on the free branch. The register and capture gates were added after the idle power
+measurement of run 6 (see Idle power).
 
 Clocks
 ------

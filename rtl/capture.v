@@ -2,6 +2,7 @@
 
 module capture (
   input         clk,
+  input         gclk,
   input         rst_n,
   input         rx_rst_n,
   input         clk_adc,
@@ -16,7 +17,8 @@ module capture (
   output reg [10:0] smp_n,
   output reg        smp_first,
   output reg        stream_stopped,
-  output reg        stream_stop
+  output reg        stream_stop,
+  output            gclk_enable
 );
 
   localparam [2:0] POSITION_IDLE = 3'd4;
@@ -91,7 +93,7 @@ module capture (
   reg        emitting;
   reg [1:0]  channel;
 
-  always @(posedge clk or negedge rx_rst_n) begin
+  always @(posedge gclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       frame <= 48'd0;
       frame_dc_shift <= 4'd0;
@@ -117,7 +119,7 @@ module capture (
   // Stream timeout
   reg [7:0] idle_count;
 
-  always @(posedge clk or negedge rx_rst_n) begin
+  always @(posedge gclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       idle_count <= 8'd0;
       stream_stopped <= 1'b1;
@@ -148,7 +150,7 @@ module capture (
 
   assign dc_off = (frame_dc_shift == 4'd0);
 
-  always @(posedge clk or negedge rx_rst_n) begin
+  always @(posedge gclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       stage1_valid <= 1'b0;
       stage1_channel <= 2'd0;
@@ -168,7 +170,7 @@ module capture (
   reg [12:0] stage2_y;
   reg [28:0] stage2_error;
 
-  always @(posedge clk or negedge rx_rst_n) begin
+  always @(posedge gclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       stage2_valid <= 1'b0;
       stage2_channel <= 2'd0;
@@ -196,7 +198,7 @@ module capture (
   reg [27:0] stage3_step;
   reg [13:0] stage3_y;
 
-  always @(posedge clk or negedge rx_rst_n) begin
+  always @(posedge gclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       stage3_valid <= 1'b0;
       stage3_channel <= 2'd0;
@@ -213,7 +215,7 @@ module capture (
   // Stage 4: update the estimate
   integer index;
 
-  always @(posedge clk or negedge rx_rst_n) begin
+  always @(posedge gclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       for (index = 0; index < 4; index = index + 1)
         dc_estimate[index] <= 28'd0;
@@ -233,7 +235,7 @@ module capture (
   reg [23:0] partial;
   reg [10:0] next_index;
 
-  always @(posedge clk or negedge rx_rst_n) begin
+  always @(posedge gclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       partial <= 24'd0;
       next_index <= 11'd0;
@@ -255,5 +257,20 @@ module capture (
       end
     end
   end
+
+  // Open the gated clock while a frame is loaded, emitted or in the pipeline and while the stream runs. Every
+  // register on gclk holds its value in a cycle with the enable low. The gate also stays open until the first edge
+  // after the receiver reset, so that a two-state simulation applies the clear to the registers behind it.
+  reg reset_done;
+
+  always @(posedge clk or negedge rx_rst_n) begin
+    if (!rx_rst_n)
+      reset_done <= 1'b0;
+    else
+      reset_done <= 1'b1;
+  end
+
+  assign gclk_enable = load | emitting | stage1_valid | stage2_valid | stage3_valid | smp_valid | stream_stop |
+                       !stream_stopped | !reset_done;
 
 endmodule

@@ -36,6 +36,10 @@ module pdet_core #(
     wire clk_array;
     wire clk_metric;
     wire clk_replay;
+    wire clk_regs;
+    wire clk_capture;
+    wire regs_gate_enable;
+    wire capture_gate_enable;
     wire clk_adc;
     wire core_rst_n;
     wire rx_rst_n;
@@ -215,8 +219,24 @@ module pdet_core #(
         .gclk        (clk_replay)
     );
 
+    // Gate the register file and the core side of capture beside them, so that both stop with the receiver
+    clk_gate u_cg_regs (
+        .clk         (core_clk),
+        .enable      (regs_gate_enable),
+        .test_enable (scan_en),
+        .gclk        (clk_regs)
+    );
+
+    clk_gate u_cg_capture (
+        .clk         (core_clk),
+        .enable      (capture_gate_enable),
+        .test_enable (scan_en),
+        .gclk        (clk_capture)
+    );
+
     capture u_capture (
         .clk            (clk_free),
+        .gclk           (clk_capture),
         .rst_n          (core_rst_n),
         .rx_rst_n       (rx_rst_n),
         .clk_adc        (clk_adc),
@@ -231,7 +251,8 @@ module pdet_core #(
         .smp_n          (smp_n),
         .smp_first      (smp_first),
         .stream_stopped (stream_stopped),
-        .stream_stop    (stream_stop)
+        .stream_stop    (stream_stop),
+        .gclk_enable    (capture_gate_enable)
     );
 
     corr_array #(
@@ -418,6 +439,7 @@ module pdet_core #(
         .LANES (LANES)
     ) u_regs (
         .clk            (clk_free),
+        .gclk           (clk_regs),
         .rst_n          (core_rst_n),
         .wr_valid       (reg_wr_valid),
         .rd_valid       (reg_rd_valid),
@@ -463,7 +485,8 @@ module pdet_core #(
         .coef_wr_addr   (coef_wr_addr),
         .coef_wr_data   (coef_wr_data),
         .stop_req       (stop_req),
-        .irq            (irq)
+        .irq            (irq),
+        .gclk_enable    (regs_gate_enable)
     );
 
     tap_ctrl u_tap (

@@ -4,6 +4,7 @@ module regs #(
     parameter LANES = 6
 ) (
     input         clk,
+    input         gclk,
     input         rst_n,
     input         wr_valid,
     input         rd_valid,
@@ -49,7 +50,8 @@ module regs #(
     output [7:0]  coef_wr_addr,
     output [63:0] coef_wr_data,
     output        stop_req,
-    output        irq
+    output        irq,
+    output        gclk_enable
 );
 
     localparam ADDR_ID          = 7'h00;
@@ -134,7 +136,7 @@ module regs #(
     wire clear_counters    = write_cmd & wr_data[1];
 
     // Keep the control and parameter registers
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             ctrl <= 2'b00;
             irq_mask <= 7'h00;
@@ -213,7 +215,7 @@ module regs #(
     wire coef_busy = coef_pending & ~coef_wr_ack;
     wire coef_drop = coef_word_done & (ctrl[0] | coef_busy);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             coef_addr <= 8'h00;
             coef_field <= 2'd0;
@@ -228,7 +230,7 @@ module regs #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk) begin
         if (write_coef_data && coef_field == 2'd0) begin
             coef_low[15:0] <= wr_data;
         end
@@ -241,7 +243,7 @@ module regs #(
     end
 
     // Hand a finished word to the array and hold it until acknowledged
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             coef_pending <= 1'b0;
             coef_wr_addr_reg <= 8'h00;
@@ -256,7 +258,7 @@ module regs #(
     end
 
     // Latch the committed decision
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             det_info <= 8'h00;
             det_start_reg <= 11'd0;
@@ -275,7 +277,7 @@ module regs #(
     // Set the sticky event flags, letting an event win over a clear in the same cycle
     wire [6:0] irq_events = {stream_stop, sweep_skip, coef_drop, pkt_trunc, pkt_stopped, pkt_done, commit};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             irq_flags <= 7'h00;
         end else if (write_irq_status) begin
@@ -323,7 +325,7 @@ module regs #(
     wire count_read_low = rd_valid & (addr[6:4] == 3'b010) & (count_index < COUNTERS) & ~addr[0];
     integer i;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             for (i = 0; i < COUNTERS; i = i + 1) begin
                 count[i] <= 32'd0;
@@ -342,7 +344,7 @@ module regs #(
     end
 
     // Copy the high half when the low half is read
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             for (i = 0; i < COUNTERS; i = i + 1) begin
                 shadow[i] <= 16'h0000;
@@ -355,6 +357,21 @@ module regs #(
             end
         end
     end
+
+    // Open the gated clock on a host access, a decision, a coefficient handshake and every counted or flagged
+    // event. Every register on gclk holds its value in a cycle with the enable low. The gate also stays open until
+    // the first edge after reset, so that a two-state simulation applies the clear to the registers behind it.
+    reg reset_done;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_done <= 1'b0;
+        end else begin
+            reset_done <= 1'b1;
+        end
+    end
+
+    assign gclk_enable = wr_valid | rd_valid | commit | coef_wr_ack | (|count_events) | (|irq_events) | !reset_done;
 
     // Select the read word
     wire [15:0] status_word = {11'd0, coef_pending, stream_stopped, bist_mode, replay_busy, window_open};
