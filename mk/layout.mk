@@ -9,7 +9,7 @@ $(call stage_key,route,flow/setup.tcl flow/corners.tcl flow/route.tcl $(SDC),)
 empty :=
 space := $(empty) $(empty)
 $(call stage_key,eco,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC),$(subst $(space),-,$(ECO_MODES)))
-$(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl scripts/stream_gds.py,)
+$(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py,)
 
 .PHONY: cts route eco finish layout check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault \
 	check-top-layer check-top-layer-fault \
@@ -69,6 +69,10 @@ $(BUILD)/6_final.gds: $(BUILD)/5_eco.odb $(BUILD)/finish.key
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
 		klayout -n sg13g2 -zz -r scripts/stream_gds.py -rd build=$(BUILD) > $(LOGS)/6_stream.log 2>&1
 	@grep -E "^stream_gds:" $(LOGS)/6_stream.log
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
+		klayout -n sg13g2 -zz -r scripts/fill_frontend.py -rd input=$(BUILD)/6_final.gds -rd output=$(BUILD)/6_final.gds \
+		> $(LOGS)/6_fill.log 2>&1
+	@grep -E "^fill_frontend:" $(LOGS)/6_fill.log
 
 # Insertion delay and skew of core_clk at the slow corner
 check-clock-tree: $(BUILD)/6_final.gds
@@ -134,3 +138,18 @@ check-top-layer-fault: $(BUILD)/6_final.gds
 	@[ $$(grep -c "^top_layer: .*\(wire\|pin\)" $(LAYOUT)/top_layer_fault.log) -eq 3 ] || { \
 		echo "check-top-layer-fault: FAIL, the check missed one of the three faults"; exit 1; }
 	@echo "check-top-layer-fault: PASS, the check caught all three faults"
+
+# Global density of every layer of the final GDS against the kit's limits
+check-fill-density: $(BUILD)/6_final.gds
+	$$PYTHON_EXE scripts/fill_density.py $(BUILD)/6_final.gds
+
+# The check must reject the GDS as streamed, before the front-end fill
+check-fill-density-fault: $(BUILD)/6_final.gds
+	@mkdir -p $(LAYOUT)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
+		klayout -n sg13g2 -zz -r scripts/stream_gds.py -rd build=$(BUILD) -rd output=$(LAYOUT)/unfilled.gds \
+		> $(LAYOUT)/unfilled_stream.log 2>&1
+	@if $$PYTHON_EXE scripts/fill_density.py $(LAYOUT)/unfilled.gds > $(LAYOUT)/fill_density_fault.log 2>&1; then \
+		cat $(LAYOUT)/fill_density_fault.log; echo "check-fill-density-fault: FAIL, the check passed the unfilled GDS"; exit 1; fi
+	@cat $(LAYOUT)/fill_density_fault.log
+	@echo "check-fill-density-fault: PASS, the check caught the unfilled GDS"

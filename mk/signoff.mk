@@ -1,6 +1,6 @@
 # Full sign-off, then the project's own checks on the same layout
 
-OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault
+OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault check-fill-density check-fill-density-fault
 
 .PHONY: signoff own-checks
 

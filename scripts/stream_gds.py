@@ -7,6 +7,7 @@ import sys
 import pya
 
 build = pathlib.Path(build)  # noqa: F821, set by klayout -rd
+target = pathlib.Path(globals().get("output", build / "6_final.gds"))
 top_name = "pdet_chip"
 platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
 kit = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
@@ -80,5 +81,5 @@ for cell in final.top_cells():
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
-final.write(str(build / "6_final.gds"), save)
-print(f"stream_gds: wrote {build / '6_final.gds'}, die {die.width():.1f} x {die.height():.1f} um")
+final.write(str(target), save)
+print(f"stream_gds: wrote {target}, die {die.width():.1f} x {die.height():.1f} um")
