@@ -6,7 +6,7 @@ OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault check-fil
 
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p build/own
-	signoff run signoff/pdet.toml -D build=$(BUILD) -j $(THREADS) 2>&1 | tee build/own/signoff.log; status=$${PIPESTATUS[0]}; \
+	signoff run signoff/pdet.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/own/signoff.log; status=$${PIPESTATUS[0]}; \
 	bash scripts/own_checks.sh $(OWN_CHECKS); own=$$?; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]
 
