@@ -22,24 +22,46 @@ for file in "$netlist" "$database" design.json tests/power/power_dump.sv; do
 done
 echo "idle_power: netlist $netlist, database $database"
 
-# Read the bench from design.json
-bench() {
-    python3 -c "import json, sys; bench = json.load(open('design.json'))['bench']; print(eval(sys.argv[1]))" "$1"
-}
-rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || fail "design.json unreadable"
-bench_files=$(bench "' '.join(bench['files'])")
-bench_flags=$(bench "' '.join(['-I' + d for d in bench['inc']] + ['-D' + d for d in bench.get('defines') or []])")
-timescale=$(bench "bench.get('timescale') or '1ns/1ps'")
-period_ns=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+# Read the design and its bench from design.json
+settings=$(python3 - <<'EOF'
+import json, shlex
+design = json.load(open("design.json"))
+bench = design["bench"]
+flags = ["-I" + path for path in bench["inc"]] + ["-D" + name for name in bench.get("defines") or []]
+print("rtl_files=" + shlex.quote(" ".join(design["files"])))
+print("bench_files=" + shlex.quote(" ".join(bench["files"])))
+print("bench_flags=" + shlex.quote(" ".join(flags)))
+print("timescale=" + shlex.quote(bench.get("timescale") or "1ns/1ps"))
+print("period_ns=" + shlex.quote(str(design["clocks"][0]["period_ns"])))
+EOF
+) || fail "design.json cannot be read"
+eval "$settings"
 
-# Build cell models from the typical Liberty
+# Build cell models from the typical Liberty, and keep the signals inside them out of the dump
 cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 cell_models=$out/cells_liberty.v
 if [ ! -f "$cell_models" ] || [ "$cell_liberty" -nt "$cell_models" ]; then
     echo "idle_power: building cell models from $cell_liberty"
     yosys -q -p "read_liberty -ignore_miss_func $cell_liberty; write_verilog -noattr $cell_models.$$" \
         || fail "yosys could not read $cell_liberty"
-    mv "$cell_models.$$" "$cell_models"
+    awk '
+        /^module / {
+            split($0, header, /[(),; ]+/)
+            delete ports
+            for (i = 3; i in header; i++) ports[header[i]] = 1
+            quiet = 0
+        }
+        /^  (reg|wire) / && !quiet {
+            name = $NF
+            sub(/;$/, "", name)
+            if (!(name in ports)) {
+                print "  /* verilator tracing_off */"
+                quiet = 1
+            }
+        }
+        /^endmodule/ && quiet { print "  /* verilator tracing_on */" }
+        { print }' "$cell_models.$$" > "$cell_models" || fail "could not write $cell_models"
+    rm -f "$cell_models.$$"
 fi
 
 # The clock gate has no Liberty function, and the bond pads no function at all
@@ -55,8 +77,8 @@ models=(
     "$kit_refs/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 
-# Build the bench around a design, skipping the build when its sources are unchanged. Cells get names such as
-# _1657_ from synthesis, and a default build would leave those out of the dump.
+# Build the bench around a design, skipping the build when its sources are unchanged. Synthesis names many cells
+# with a leading underscore (u_lane_a._1657_), and Verilator leaves such names out of a dump unless told otherwise.
 build() {
     local name="$1"
     shift
@@ -113,54 +135,27 @@ dump() {
     local log=$out/netlist_$run.log
     local vcd=$out/${test}_${from}_${to}.vcd.gz
     local key
-    key=$(cat "$out/obj_netlist/key")-$(sha1sum < "$0" | cut -c1-8)
+    key=$(cat "$out/obj_netlist/key")
     if [ -f "$vcd" ] && [ "$(cat "$vcd.key" 2>/dev/null)" = "$key" ]; then
         echo "idle_power: $run activity reused from $vcd"
         return 0
     fi
-    rm -f "$vcd" "$vcd.key" "$out/$run.fifo"
+    rm -f "$vcd" "$vcd.key" "$vcd.end" "$out/$run.fifo"
     mkfifo "$out/$run.fifo"
 
-    # Verilator cannot stop a dump, so the file is cut at the first time stamp past the window, and that time
-    # stamp is written as the window end, which becomes the last time that read_vcd sees. Changes of the bench
-    # and of signals inside the cell models are dropped, which halves the file. Every cell pin is kept, since
-    # each shares its code with a net of the chip or is named after its port.
-    (awk -v end_ps=$((to * 1000)) '
-        done { next }
-        body && /^#/ {
-            if (substr($0, 2) + 0 > end_ps) {
-                print "#" end_ps
-                done = 1
-                next
-            }
-            print
-            next
-        }
-        body {
-            code = /^[br]/ ? $2 : substr($0, 2)
-            if (code in keep) print
-            next
-        }
-        $1 == "$scope" {
-            depth++
-            if ($3 == "dut" && !chip) chip = depth
-        }
-        $1 == "$upscope" {
-            if (depth == chip) chip = 0
-            depth--
-        }
-        $1 == "$var" && chip && (depth == chip || depth == chip + 1 && $5 !~ /^(_|IQN?$)/) { keep[$4] = 1 }
-        $1 == "$enddefinitions" { body = 1 }
-        { print }
-        END { exit !done }' < "$out/$run.fifo" | gzip -1 > "$vcd") &
+    # Verilator cannot stop a dump, so the file is cut at the time stamp that window_end makes, which becomes
+    # the last time that read_vcd sees. sed reads on to the end, so the simulation never writes into a closed pipe.
+    local end="#${to}000"
+    (LC_ALL=C sed -n -e "1,/^$end\$/p" -e "/^$end\$/w $vcd.end" < "$out/$run.fifo" | gzip -1 > "$vcd") &
     local cutter=$!
 
     echo "idle_power: running +test=$test on the netlist, dumping $from ns to $to ns, log in $log"
     local start=$SECONDS
     "$out/obj_netlist/power_netlist" +test=$test +period_ns=$period_ns +power_from_ns=$from +power_to_ns=$to \
         +power_vcd="$out/$run.fifo" > "$log" 2>&1
-    wait $cutter || { rm -f "$vcd" "$out/$run.fifo"; fail "the $run dump ends before $to ns, see $log"; }
+    wait $cutter || fail "could not write $vcd"
     rm -f "$out/$run.fifo"
+    [ "$(cat "$vcd.end" 2>/dev/null)" = "$end" ] || { rm -f "$vcd"; fail "the $run dump has no time stamp at $to ns"; }
     echo "idle_power: $run netlist run took $((SECONDS - start)) s, $(du -h "$vcd" | cut -f1) of VCD"
     bench_passed "$log" || fail "+test=$test does not pass on the netlist, see $log"
 

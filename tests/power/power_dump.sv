@@ -8,6 +8,7 @@ module power_dump;
   real   from_ns;
   real   to_ns;
   string vcd_file;
+  reg    window_end = 1'b0;
 
   // dump the chip inside the window
   initial begin
@@ -20,11 +21,12 @@ module power_dump;
       #(from_ns);
 
       // The dump holds the whole bench whatever the scope, and it goes on past $dumpoff in Verilator, so the
-      // reader of the file must select tb.dut and cut the file at the window end.
+      // reader of the file must select tb.dut and cut the file at the time stamp of window_end.
       $dumpfile(vcd_file);
       $dumpvars(0, tb.dut);
       $display("power_dump: dumping tb.dut into %s from %0.0f ns", vcd_file, from_ns);
       #(to_ns - from_ns);
+      window_end = 1'b1;
       $dumpflush;
       $display("power_dump: window ends at %0.0f ns", to_ns);
     end
