@@ -143,8 +143,9 @@ dump() {
     rm -f "$vcd" "$vcd.key" "$vcd.end" "$out/$run.fifo"
     mkfifo "$out/$run.fifo"
 
-    # Verilator cannot stop a dump, so the file is cut at the time stamp that window_end makes, which becomes
-    # the last time that read_vcd sees. sed reads on to the end, so the simulation never writes into a closed pipe.
+    # Verilator cannot stop a dump, so the file is cut at the time stamp that window_end makes, which then becomes
+    # the last time that read_vcd sees. sed reads on to the end of the stream to keep the simulation from writing
+    # into a closed pipe.
     local end="#${to}000"
     (LC_ALL=C sed -n -e "1,/^$end\$/p" -e "/^$end\$/w $vcd.end" < "$out/$run.fifo" | gzip -1 > "$vcd") &
     local cutter=$!
