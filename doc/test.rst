@@ -107,7 +107,7 @@ closed to, measured from the rising ``core_clk`` edge at the pad.
 
 A bit applied before rising edge 1 reaches the end of a chain of L flops on edge L, so the strobe after edge L shows
 it on ``scan_out``. The lockup latches add no cycle. Because the chains are unloaded while the next pattern is
-loaded, a pattern takes 566 shift cycles (22.6 us) with the chains below.
+loaded, a pattern takes 567 shift cycles (22.7 us) with the chains below.
 
 Capture works as follows:
 
@@ -116,7 +116,7 @@ Capture works as follows:
    pattern tests at speed (launch on the first pulse, capture on the second).
 #. Set ``adc_frame`` high 10 ns to 20 ns after the last capture edge, and resume shifting one shift period later.
 
-The ``scan_en`` net reaches every scan flop and the test enable of all three clock gates, and its change is timed
+The ``scan_en`` net reaches every scan flop and the test enable of all five clock gates, and its change is timed
 only at the shift rate. Keep the shift timing around every change of ``adc_frame``, as in the steps above: change it
 10 ns to 20 ns after a rising edge, and give the next rising edge no sooner than 40 ns after that one. The gates are
 open whenever ``scan_en`` is high. During capture each gate follows its own functional enable, which the pattern
@@ -131,7 +131,7 @@ can clock them with a short pulse, so apply a chip reset before functional use.
 Chains
 ~~~~~~
 
-The chains of run 5, as the flow reports them in ``build/pdet/reports/scan_chains.txt``, are listed below. The
+The chains of run 9, as the flow reports them in ``build/pdet/reports/scan_chains.txt``, are listed below. The
 first flop is the one next to the scan-in pad. To list every flop of a chain in order, follow the ``SCD`` pins back
 from the scan-out buffer ``u_core.u_scan_out_k`` to the pad. The report of the run you test is the reference,
 because a new placement reorders the chains.
@@ -150,59 +150,59 @@ because a new placement reorders the chains.
    * - 0
      - ``adc_data[0]``
      - ``out_data[0]``
-     - 566
-     - 1
-     - ``u_capture.hold[3]``
-     - ``u_regs.weight_a[2]``
+     - 567
+     - 2
+     - ``u_rst_adc.stage[0]``
+     - ``u_capture.partial[23]``
    * - 1
      - ``adc_data[1]``
      - ``out_data[1]``
-     - 566
-     - 0
-     - ``u_regs.weight_b[3]``
-     - ``u_regs.coef_wr_data_reg[27]``
+     - 567
+     - 1
+     - ``u_capture.partial[15]``
+     - ``u_regs.coef_wr_data_reg[2]``
    * - 2
      - ``adc_data[2]``
      - ``out_data[2]``
      - 566
      - 1
-     - ``u_regs.coef_wr_data_reg[28]``
-     - ``u_array.column[0].u_lane_a.product_qi[2]``
+     - ``u_regs.coef_wr_data_reg[34]``
+     - ``u_array.column[1].u_lane_a.sample[2]``
    * - 3
      - ``adc_data[3]``
      - ``out_data[3]``
      - 566
      - 0
-     - ``u_array.column[0].u_lane_a.product_qi[4]``
-     - ``u_array.column[2].u_lane_b.sample[9]``
+     - ``u_array.column[0].u_lane_a.product_qq[8]``
+     - ``u_array.column[2].u_lane_b.sample[13]``
    * - 4
      - ``adc_data[4]``
      - ``out_data[4]``
      - 566
      - 1
-     - ``u_array.column[2].u_lane_b.sample[6]``
-     - ``u_metric.g_branch[0].power_q[29]``
+     - ``u_array.column[2].u_lane_b.sample[11]``
+     - ``u_metric.g_branch[0].power_i[27]``
    * - 5
      - ``adc_data[5]``
      - ``out_data[5]``
      - 566
      - 0
-     - ``u_metric.g_branch[0].power_q[28]``
-     - ``u_diversity.shift_select[1]``
+     - ``u_metric.g_branch[0].power_q[29]``
+     - ``u_diversity.weight_combine[9]``
    * - 6
      - ``adc_data[6]``
      - ``out_data[6]``
      - 566
      - 0
-     - ``u_diversity.weight_combine[14]``
-     - ``u_metric.g_branch[1].floor_level[26]``
+     - ``u_diversity.weight_combine[8]``
+     - ``u_metric.g_branch[1].floor_level[25]``
    * - 7
      - ``adc_data[7]``
      - ``out_data[7]``
      - 566
      - 1
      - ``u_metric.g_branch[1].floor_level[28]``
-     - ``u_replay.u_pkt_a0.dout_reg[31]``
+     - ``u_replay.u_pkt_a0.dout_reg[27]``
 
 Instance names are under ``u_core`` and end in ``_reg`` in the netlist.
 
@@ -210,7 +210,7 @@ Memory BIST
 -----------
 
 The march runs on ``core_clk`` at 115.2 MHz and needs no ADC clock, so you can hold ``adc_clk`` low throughout. BIST
-mode holds the receiver in reset and opens the three clock gates for the whole run.
+mode holds the receiver in reset and opens the array, metric and replay clock gates for the whole run.
 
 #. Reset the chip as above, with ``core_clk`` running.
 #. Load instruction 0011 (BIST_CTRL). BIST mode starts on Update-IR.

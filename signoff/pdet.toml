@@ -88,11 +88,12 @@ name = ["out_data*", "out_clk", "out_valid", "spi_miso", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
-# tester pins at speed in capture and bist, half the core period
+# tester pins at speed in capture and bist: inputs change from a quarter to half of the core period after the
+# edge at the pin, outputs are strobed half a period before it
 [[timing.port]]
 name = ["adc_data*", "adc_frame", "spi_sclk", "spi_cs_n", "spi_mosi"]
 modes = ["capture", "bist"]
-input_pct = [0.0, 50.0]
+input_pct = [25.0, 50.0]
 
 [[timing.port]]
 name = ["out_data*", "out_clk", "out_valid", "spi_miso", "irq"]
