@@ -22,8 +22,8 @@ proc report_slack {when} {
 }
 report_slack "before repair"
 
-# Pass a clean mode on unchanged
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+# Pass a clean mode on unchanged. The functional round always runs, since it also mends slew and load.
+if {$mode ne "func" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
     puts "eco: $mode meets timing, nothing changed"
     write_db $::env(TO_DB)
     exit
@@ -53,10 +53,51 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
-# Repair slew and load, then setup, then hold, with small margins
+# Buffer each SRAM output beside its pin where a load lies farther away, since the pins drive at most 64 fF
+# and repair leaves macro outputs alone
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        set far 0
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [$load getAvgXY] - load_x load_y
+                if {abs($load_x - $x) + abs($load_y - $y) > 30 * $dbu &&
+                    ![string match sram_out_* [[$load getInst] getName]]} {
+                    set far 1
+                }
+                lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+        }
+        if {$far} {
+            set name sram_out_[file rootname [file tail $::env(FROM_DB)]]_[incr sram_buffers]
+            set options [list -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $name -net_name ${name}_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+            if {[llength $loads] > 1} {
+                lappend options -net [$net getName]
+            }
+            insert_buffer {*}$options
+        }
+    }
+}
+puts "eco: $sram_buffers SRAM outputs buffered at the pin"
+
+# Repair slew and load, then setup, then hold, with small margins, and slew again where a hold delay cell
+# now drives a long net
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+repair_design
 detailed_placement
 check_placement
 report_slack "after repair"

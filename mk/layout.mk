@@ -2,7 +2,7 @@
 
 LAYOUT := build/layout
 REPAIR_MODES := func shift capture bist tap
-ECO_MODES ?= func capture bist shift tap
+ECO_MODES ?= func capture bist shift tap func
 
 $(call stage_key,cts,flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/repair.tcl $(SDC),)
 $(call stage_key,route,flow/setup.tcl flow/corners.tcl flow/route.tcl $(SDC),)
