@@ -1,22 +1,24 @@
-# Global layer density against the kit's limits
+# Layer density against the kit's limits
 import json
+import math
 import os
 import pathlib
 import sys
 
 import klayout.db as db
 
-# Layers as the kit's density deck joins them: drawn, filler and mask shapes, less slits
+# Layers as the kit's density deck joins them: drawn, filler and mask shapes, less slits. The last three keys give
+# the window rules (minimum, maximum, window size), where the kit has them.
 LAYERS = [
-    ("Activ", [(1, 0), (1, 22), (1, 20)], [], "AFil_g", "AFil_g1"),
-    ("GatPoly", [(5, 0), (5, 22)], [], "GFil_g", None),
-    ("Metal1", [(8, 0), (8, 22)], [(8, 24)], "M1_j", "M1_k"),
-    ("Metal2", [(10, 0), (10, 22)], [(10, 24)], "Mn_j", "Mn_k"),
-    ("Metal3", [(30, 0), (30, 22)], [(30, 24)], "Mn_j", "Mn_k"),
-    ("Metal4", [(50, 0), (50, 22)], [(50, 24)], "Mn_j", "Mn_k"),
-    ("Metal5", [(67, 0), (67, 22)], [(67, 24)], "Mn_j", "Mn_k"),
-    ("TopMetal1", [(126, 0), (126, 22)], [(126, 24)], "TM1_c", "TM1_d"),
-    ("TopMetal2", [(134, 0), (134, 22)], [(134, 24)], "TM2_c", "TM2_d"),
+    ("Activ", [(1, 0), (1, 22), (1, 20)], [], "AFil_g", "AFil_g1", "AFil_g2", "AFil_g3", "AFil_g_w"),
+    ("GatPoly", [(5, 0), (5, 22)], [], "GFil_g", None, None, None, None),
+    ("Metal1", [(8, 0), (8, 22)], [(8, 24)], "M1_j", "M1_k", "MFil_h", "MFil_k", "MFil_h_w"),
+    ("Metal2", [(10, 0), (10, 22)], [(10, 24)], "Mn_j", "Mn_k", "MFil_h", "MFil_k", "MFil_h_w"),
+    ("Metal3", [(30, 0), (30, 22)], [(30, 24)], "Mn_j", "Mn_k", "MFil_h", "MFil_k", "MFil_h_w"),
+    ("Metal4", [(50, 0), (50, 22)], [(50, 24)], "Mn_j", "Mn_k", "MFil_h", "MFil_k", "MFil_h_w"),
+    ("Metal5", [(67, 0), (67, 22)], [(67, 24)], "Mn_j", "Mn_k", "MFil_h", "MFil_k", "MFil_h_w"),
+    ("TopMetal1", [(126, 0), (126, 22)], [(126, 24)], "TM1_c", "TM1_d", None, None, None),
+    ("TopMetal2", [(134, 0), (134, 22)], [(134, 24)], "TM2_c", "TM2_d", None, None, None),
 ]
 PR_BOUNDARY = (189, 0)
 EDGE_SEAL_BOUNDARY = (39, 4)
@@ -62,7 +64,33 @@ if chip.is_empty():
     print("fill_density: chip area from the layout extent")
 chip.merge()
 chip_area = chip.area() * dbu * dbu
+chip_box = chip.bbox()
 print(f"fill_density: chip area {chip_area:.0f} um2")
+
+
+# Place the windows as the deck does: stepped by half their size from the lower left corner, plus a last row and
+# column that end on the upper and right edges when the steps fall short of them
+def starts(low, high, size, step):
+    count = max(1 + math.floor((high - low - size) / step), 1)
+    places = [low + number * step for number in range(count)]
+    if high - low > size + (count - 1) * step:
+        places.append(low + max(high - low - size, 0))
+    return places
+
+
+windows = {}
+for *_, size_key in LAYERS:
+    if size_key is None or size_key in windows:
+        continue
+    size = round(limits[size_key] / dbu)
+    step = size // 2
+    boxes = []
+    for bottom in starts(chip_box.bottom, chip_box.top, size, step):
+        for left in starts(chip_box.left, chip_box.right, size, step):
+            box = db.Box(left, bottom, left + size, bottom + size)
+            boxes.append((box, chip.area(box)))
+    windows[size_key] = boxes
+    print(f"fill_density: {len(boxes)} windows of {limits[size_key]:g} um for {size_key}")
 
 
 class Sum(db.TileOutputReceiver):
@@ -73,13 +101,16 @@ class Sum(db.TileOutputReceiver):
         self.total += value
 
 
-# Merge each layer tile by tile on several threads, and add up the tiles' areas
+# Merge each layer tile by tile on several threads, and add up each tile's area in the chip and in every window
 tiles = db.TilingProcessor()
 tiles.threads = THREADS
 tiles.tile_size(TILE_UM, TILE_UM)
 tiles.input("chip", chip)
+for size_key, boxes in windows.items():
+    for number, (box, _) in enumerate(boxes):
+        tiles.var(f"{size_key}_{number}", box)
 sums = {}
-for name, sources, slits, *_ in LAYERS:
+for name, sources, slits, *_, size_key in LAYERS:
     words = []
     for layer, datatype in sources + slits:
         index = layout.find_layer(layer, datatype)
@@ -91,30 +122,61 @@ for name, sources, slits, *_ in LAYERS:
         words.append(source)
     shapes = " + ".join(words[:len(sources)])
     cut = "".join(f" - {word}" for word in words[len(sources):])
-    sums[name] = Sum()
-    tiles.output(name, sums[name])
-    tiles.queue(f"_output({name}, to_f(((({shapes}){cut}) & chip & _tile).area))")
+    sums[name] = (Sum(), [Sum() for _ in windows.get(size_key, [])])
+    script = [f"var shapes = ((({shapes}){cut}) & chip & _tile)", f"_output({name}, to_f(shapes.area))"]
+    tiles.output(name, sums[name][0])
+    for number, window in enumerate(sums[name][1]):
+        tiles.output(f"{name}_{number}", window)
+        script.append(f"_output({name}_{number}, to_f(shapes.area({size_key}_{number})))")
+    tiles.queue("; ".join(script))
 tiles.execute("fill_density")
 
-# Compare each layer with the kit's range
+
+def percent(value):
+    return f"{value * 100:5.1f}%" if value is not None else "     -"
+
+
+# Compare each layer with the kit's global range and each window with its window range
 failed = []
-print(f"fill_density: {'layer':<10} {'area (um2)':>12} {'density':>8} {'min':>6} {'max':>6}")
-for name, _, _, low_key, high_key in LAYERS:
-    density = sums[name].total * dbu * dbu / chip_area
+print(f"fill_density: {'layer':<10} {'area (um2)':>12} {'density':>8} {'min':>6} {'max':>6}   "
+      f"{'windows':>7} {'lowest':>7} {'highest':>7} {'min':>6} {'max':>6}")
+for name, _, _, low_key, high_key, window_low_key, window_high_key, size_key in LAYERS:
+    total, window_sums = sums[name]
+    area = total.total * dbu * dbu
+    density = area / chip_area
     low = limits[low_key]
     high = limits[high_key] if high_key else None
-    verdict = ""
+    verdicts = []
     if density < low:
-        verdict = "under the minimum"
+        verdicts.append("global under the minimum")
     elif high is not None and density > high:
-        verdict = "over the maximum"
-    if verdict:
+        verdicts.append("global over the maximum")
+    window_text = ""
+    if size_key:
+        window_low = limits[window_low_key]
+        window_high = limits[window_high_key]
+        ratios = [(covered.total / area_in_chip, box) for covered, (box, area_in_chip)
+                  in zip(window_sums, windows[size_key]) if area_in_chip > 0]
+        lowest, highest = min(ratios)[0], max(ratios)[0]
+        under = [(ratio, box) for ratio, box in ratios if ratio < window_low]
+        over = [(ratio, box) for ratio, box in ratios if ratio > window_high]
+        if under:
+            verdicts.append(f"{len(under)} windows under the minimum")
+        if over:
+            verdicts.append(f"{len(over)} windows over the maximum")
+        for ratio, box in under + over:
+            print(f"fill_density: {name} window {box.to_dtype(dbu)} at {ratio * 100:.2f}%")
+        window_text = (f"{len(ratios):7d} {lowest * 100:6.2f}% {highest * 100:6.2f}% {percent(window_low)} "
+                       f"{percent(window_high)}")
+    else:
+        window_text = f"{'-':>7} {'':>7} {'':>7} {'':>6} {'':>6}"
+    if verdicts:
         failed.append(name)
-    high_text = f"{high * 100:5.1f}%" if high is not None else "     -"
-    print(f"fill_density: {name:<10} {sums[name].total * dbu * dbu:12.0f} {density * 100:7.2f}% {low * 100:5.1f}% "
-          f"{high_text} {verdict}")
+    print(f"fill_density: {name:<10} {area:12.0f} {density * 100:7.2f}% {percent(low)} {percent(high)}   "
+          f"{window_text} {', '.join(verdicts)}")
 
 if failed:
-    print(f"fill_density: FAIL, {len(failed)} of {len(LAYERS)} layers outside the kit's global density range: {' '.join(failed)}")
+    print(f"fill_density: FAIL, {len(failed)} of {len(LAYERS)} layers outside the kit's density ranges: "
+          f"{' '.join(failed)}")
     sys.exit(1)
-print(f"fill_density: PASS, {len(LAYERS)} layers inside the kit's global density range")
+print(f"fill_density: PASS, {len(LAYERS)} layers inside the kit's global and window density ranges")
