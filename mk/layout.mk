@@ -9,15 +9,17 @@ $(call stage_key,route,flow/setup.tcl flow/corners.tcl flow/route.tcl $(SDC),)
 empty :=
 space := $(empty) $(empty)
 $(call stage_key,eco,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC),$(subst $(space),-,$(ECO_MODES)))
+$(call stage_key,drive,flow/setup.tcl flow/corners.tcl flow/eco_drive.tcl constraints/func.sdc,)
 $(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py,)
 
-.PHONY: cts route eco finish layout check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault \
+.PHONY: cts route eco drive finish layout check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault \
 	check-top-layer check-top-layer-fault \
 	check-tm2-spacing check-tm2-spacing-fault check-layout
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+drive: $(BUILD)/5_drive.odb
 finish: $(BUILD)/6_final.gds
 layout: finish
 
@@ -61,7 +63,19 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 		from=5_eco_$$mode; \
 	done; cp $(BUILD)/$$from.odb $@
 
-$(BUILD)/6_final.gds: $(BUILD)/5_eco.odb $(BUILD)/finish.key
+# Put strong buffers after the drivers that the extraction finds over a slew or load limit
+$(BUILD)/5_drive.odb: $(BUILD)/5_eco.odb $(BUILD)/drive.key
+	@mkdir -p $(LOGS) $(BUILD)/eco_drive
+	@echo "eco_drive: extracting 5_eco.odb, log in $(BUILD)/eco_drive/signoff.log"
+	@signoff run signoff/pdet.toml --only parasitics -D build=$(BUILD) -D final=5_eco --out $(BUILD)/eco_drive/signoff \
+		> $(BUILD)/eco_drive/signoff.log 2>&1; \
+	test -s $(BUILD)/eco_drive/signoff/parasitics/slow_1p08V_125C.spef || { \
+		echo "eco_drive: FAIL, no extraction of 5_eco.odb"; exit 1; }
+	@echo "eco_drive: log in $(LOGS)/5_drive.log"
+	SPEF_DIR=$(BUILD)/eco_drive/signoff/parasitics $(OPENROAD) -log $(LOGS)/5_drive.log flow/eco_drive.tcl > /dev/null
+	@grep -E "^eco_drive:" $(LOGS)/5_drive.log
+
+$(BUILD)/6_final.gds: $(BUILD)/5_drive.odb $(BUILD)/finish.key
 	@mkdir -p $(LOGS)
 	@echo "finish: log in $(LOGS)/6_finish.log"
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl > /dev/null
