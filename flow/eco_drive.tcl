@@ -17,8 +17,15 @@ read_spef -corner fast $::env(SPEF_DIR)/fast_1p32V_m40C.spef
 
 # Find the drivers of every pin over its slew or load limit. Repair sizes by a Steiner estimate, which misses the
 # routed detours around the SRAMs, and leaves a hold delay cell driving a whole SRAM input net.
+set violators $build_dir/reports/5_drive_violators.rpt
+sta::redirect_file_begin $violators
+report_check_types -max_slew -max_capacitance -violators -digits 3
+sta::redirect_file_end
+set stream [open $violators]
+set report [read $stream]
+close $stream
 set drivers {}
-foreach line [split [report_check_types -max_slew -max_capacitance -violators -digits 3] "\n"] {
+foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
         continue
     }
@@ -43,6 +50,9 @@ foreach line [split [report_check_types -max_slew -max_capacitance -violators -d
     dict set drivers [[$driver getInst] getName] $driver
 }
 puts "eco_drive: [dict size $drivers] drivers over a slew or load limit"
+if {[regexp -all {VIOLATED} $report] > 0 && [dict size $drivers] == 0} {
+    error "eco_drive: the violators in $violators were not read"
+}
 
 # Find the flops whose clock edge arrives slower than 0.17 ns at the slow corner, on tree nets that the routed
 # detours load more than the tree builder expected
