@@ -2,7 +2,7 @@
 source flow/setup.tcl
 source flow/libraries.tcl
 
-read_db $build_dir/5_drive.odb
+read_db $build_dir/5_hold.odb
 
 # Fill Metal1 to TopMetal2 to the kit's density rules
 density_fill -rules $platform_dir/fill.json

@@ -10,9 +10,10 @@ empty :=
 space := $(empty) $(empty)
 $(call stage_key,eco,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC),$(subst $(space),-,$(ECO_MODES)))
 $(call stage_key,drive,flow/setup.tcl flow/corners.tcl flow/eco_drive.tcl constraints/func.sdc,)
+$(call stage_key,hold,flow/setup.tcl flow/corners.tcl flow/eco_hold.tcl constraints/func.sdc constraints/test_pins.sdc,)
 $(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py,)
 
-.PHONY: cts route eco drive finish layout check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault \
+.PHONY: cts route eco drive hold finish layout check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault \
 	check-top-layer check-top-layer-fault \
 	check-tm2-spacing check-tm2-spacing-fault check-layout
 
@@ -20,6 +21,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 drive: $(BUILD)/5_drive.odb
+hold: $(BUILD)/5_hold.odb
 finish: $(BUILD)/6_final.gds
 layout: finish
 
@@ -75,7 +77,19 @@ $(BUILD)/5_drive.odb: $(BUILD)/5_eco.odb $(BUILD)/drive.key
 	SPEF_DIR=$(BUILD)/eco_drive/signoff/parasitics $(OPENROAD) -log $(LOGS)/5_drive.log flow/eco_drive.tcl > /dev/null
 	@grep -E "^eco_drive:" $(LOGS)/5_drive.log
 
-$(BUILD)/6_final.gds: $(BUILD)/5_drive.odb $(BUILD)/finish.key
+# Delay the SRAM inputs that the drive buffers left short of hold, and split loads over the limit in test modes
+$(BUILD)/5_hold.odb: $(BUILD)/5_drive.odb $(BUILD)/hold.key
+	@mkdir -p $(LOGS) $(BUILD)/eco_hold
+	@echo "eco_hold: extracting 5_drive.odb, log in $(BUILD)/eco_hold/signoff.log"
+	@signoff run signoff/pdet.toml --only parasitics -D build=$(BUILD) -D final=5_drive --out $(BUILD)/eco_hold/signoff \
+		> $(BUILD)/eco_hold/signoff.log 2>&1; \
+	test -s $(BUILD)/eco_hold/signoff/parasitics/slow_1p08V_125C.spef || { \
+		echo "eco_hold: FAIL, no extraction of 5_drive.odb"; exit 1; }
+	@echo "eco_hold: log in $(LOGS)/5_hold.log"
+	SPEF_DIR=$(BUILD)/eco_hold/signoff/parasitics $(OPENROAD) -log $(LOGS)/5_hold.log flow/eco_hold.tcl > /dev/null
+	@grep -E "^eco_hold:" $(LOGS)/5_hold.log
+
+$(BUILD)/6_final.gds: $(BUILD)/5_hold.odb $(BUILD)/finish.key
 	@mkdir -p $(LOGS)
 	@echo "finish: log in $(LOGS)/6_finish.log"
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl > /dev/null
