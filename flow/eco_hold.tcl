@@ -1,10 +1,11 @@
-# Hold ECO on the driven database
+# Hold ECO on the driven database, in capture mode, whose SRAM paths are those of func mode and whose reset
+# runs from the pin
 source flow/setup.tcl
 source flow/corners.tcl
 
 read_db $build_dir/5_drive.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/capture.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
@@ -26,29 +27,56 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
 }
 puts "eco_hold: [dict size $late] SRAM inputs miss hold"
 
-# Find the drivers over a load limit on nets that a mode holds constant, by lifting the test mode case
+# Find the drivers over a load limit on nets that a mode holds constant, by lifting the test cases
 unset_case_analysis $test_mode_pin
+unset_case_analysis $scan_enable_pin
 set violators $build_dir/reports/5_hold_violators.rpt
 sta::redirect_file_begin $violators
 report_check_types -max_capacitance -violators -digits 3
 sta::redirect_file_end
-set_case_analysis 0 $test_mode_pin
+set_case_analysis 1 $test_mode_pin
+set_case_analysis 0 $scan_enable_pin
 set stream [open $violators]
 set report [read $stream]
 close $stream
 set drivers {}
+set parsed 0
 foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        incr parsed
         set iterm [sta::sta_to_db_pin [get_pins $name]]
         if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isCore]} {
             dict set drivers $name $iterm
         }
     }
 }
-if {[regexp -all {VIOLATED} $report] > 0 && [dict size $drivers] == 0} {
-    error "eco_hold: the violators in $violators were not read"
+if {[regexp -all {VIOLATED} $report] != $parsed} {
+    error "eco_hold: some violators in $violators were not read"
 }
 puts "eco_hold: [dict size $drivers] drivers over a load limit"
+
+# Add the drivers of SRAM inputs within 10% of their slew limit, which the extraction of the final layout moves
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew < 0.9 * 0.5952} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] isCore]} {
+                dict set drivers [[$other getInst] getName]/[[$other getMTerm] getName] $other
+            }
+        }
+    }
+}
+puts "eco_hold: [dict size $drivers] drivers over a load limit or near an SRAM slew limit"
 
 # Note each net's pins, to find what the edits touch
 proc net_pins {net} {
@@ -96,7 +124,7 @@ dict for {name iterm} $late {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Split the load of each overloaded driver under a strong buffer
+# Put a strong buffer after each of these drivers
 dict for {name iterm} $drivers {
     set net [$iterm getNet]
     set loads {}
@@ -114,6 +142,9 @@ dict for {name iterm} $drivers {
     }
     insert_buffer {*}$options
 }
+
+# Repair the reset's recovery from the pin and any setup path that the edits slowed
+repair_timing -setup -setup_margin 0.05
 detailed_placement
 check_placement
 

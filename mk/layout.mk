@@ -10,7 +10,7 @@ empty :=
 space := $(empty) $(empty)
 $(call stage_key,eco,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC),$(subst $(space),-,$(ECO_MODES)))
 $(call stage_key,drive,flow/setup.tcl flow/corners.tcl flow/eco_drive.tcl constraints/func.sdc,)
-$(call stage_key,hold,flow/setup.tcl flow/corners.tcl flow/eco_hold.tcl constraints/func.sdc constraints/test_pins.sdc,)
+$(call stage_key,hold,flow/setup.tcl flow/corners.tcl flow/eco_hold.tcl $(SDC),)
 $(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py,)
 
 .PHONY: cts route eco drive hold finish layout check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault \
@@ -106,7 +106,7 @@ $(BUILD)/6_final.gds: $(BUILD)/5_hold.odb $(BUILD)/finish.key
 check-clock-tree: $(BUILD)/6_final.gds
 	@mkdir -p $(LAYOUT)
 	$(OPENROAD) -log $(LAYOUT)/clock_tree_check.log scripts/clock_tree_check.tcl > /dev/null
-	@grep -E "^clock_tree_check|^branch|^(all|free|array|metric|replay) " $(LAYOUT)/clock_tree_check.log
+	@grep -E "^clock_tree_check|^branch|^(all|free|array|metric|replay|regs|capture) " $(LAYOUT)/clock_tree_check.log
 
 # The check must reject a tree with one SRAM clocked late
 check-clock-tree-fault: $(BUILD)/4_cts.odb
@@ -152,8 +152,9 @@ check-layout: check-clock-tree check-clock-tree-fault check-hold-share check-hol
 
 # Signal and clock nets no higher than Metal5, port pins above it only on their bond pads
 check-top-layer: $(BUILD)/6_final.gds
-	openroad -python -no_init -exit scripts/top_layer.py $(BUILD)/6_final.odb 2>&1 | grep -E "^top_layer"; \
-		exit $${PIPESTATUS[0]}
+	@mkdir -p $(LAYOUT)
+	@openroad -python -no_init -exit scripts/top_layer.py $(BUILD)/6_final.odb > $(LAYOUT)/top_layer.log 2>&1; \
+		status=$$?; grep -E "^top_layer" $(LAYOUT)/top_layer.log; exit $$status
 
 # The check must reject a wire, a special wire and a port pin above Metal5
 check-top-layer-fault: $(BUILD)/6_final.gds
