@@ -179,12 +179,10 @@ kit's rule deck and placement, and each of them changed the design.
      - Two more gates at the root, ``u_cg_regs`` and ``u_cg_capture``, whose enables are the conditions under which
        any of their registers changes (doc/spec.rst, Clock gating). They also open in reset, which a two-state
        simulation otherwise never applies to a gated register.
-     - ``scripts/idle_power.sh`` on the final netlist of the next layout run; all bench runs pass on the RTL with
-       the gates, and the sign-off's equiv and rtl checks prove the netlist against it.
+     - ``scripts/idle_power.sh`` on the final netlist of run 10: 2.132 mW idle against 37.114 mW at full load,
+       5.7%. All bench runs pass on the RTL with the gates, and the sign-off's equiv and rtl checks prove the
+       netlist against it.
 
-Two figures remain estimates. Hold buffers on the SRAM inputs are estimated at 1.1% to 3.2% of the synthesized cell
-area against the 8% limit. The slow corner sets them, since it needs 0.85 to 0.97 ns of hold on address, data and
-mask pins against 0.27 to 0.34 ns at the fast corner, and the first clock tree measures them. Idle power, with the
-flops of run 5 counted on each clock branch, is estimated at about 18% of full load against 15%. The free branch
-holds 1,059 flops, and three flops in four sit behind a gate instead of nine in ten. The power run on the final
-netlist gives the measured figure.
+Hold buffers are 0.54% of the cell area in run 10 (``scripts/hold_share.tcl``), against the 8% limit and the 1.1% to
+3.2% first estimated for the SRAM inputs. Idle power, first estimated at about 18% of full load from the flops of
+run 5, measured 25.5% on run 6 and 5.7% on run 10, after R21. Both power figures rest on the typical corner.

@@ -10,7 +10,14 @@ in :doc:`interface`.
 The core has six correlator lanes (LANES = 6), so each branch tests three hypotheses per sample, and eight lanes are
 the full-size option. Measured figures name their run in the run table under ``runs/``. Run 5 is the first synthesis
 and global placement with six lanes and the square core. Its timing rests on placement parasitics and its power
-figures on the typical corner, so those are estimates.
+figures on the typical corner, so those are estimates. Run 9 is the first layout of the frozen RTL that went through
+the full sign-off.
+
+The RTL is frozen at commit ffcdab9, which added the register and capture clock gates after the idle power
+measurement (design review R21). A later RTL change needs a reason from a report, a review or a failing test, and is
+entered in :doc:`design_review`. The outline is fixed with it: a square core of 1451.52 um by 1451.52 um (53.9% of
+its area taken by the synthesized cells with scan flops and the seven SRAMs in run 9) and a die of 2241 um by
+2241 um set by the pad ring, 5,022,081 um2.
 
 Sample flow
 -----------
@@ -403,7 +410,7 @@ Clock tree
 ----------
 
 The core clock enters on the south side, runs north as a trunk through the gap between the history stack and
-``u_pkt_b0`` and ends at a root level with the middle of the core. The three clock gates sit at the root, and the free
+``u_pkt_b0`` and ends at a root level with the middle of the core. The five clock gates sit at the root, and the free
 branch leaves the root through a buffer that matches the gate's delay. The tree serves every ``core_clk`` flop and
 the 14 SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of each macro share one net).
 
@@ -1032,72 +1039,42 @@ follows when you size the grid.
 Idle power
 ~~~~~~~~~~
 
-With the receiver off (ADC clock stopped, core clock running) no sample arrives, so the array, metric and replay
-gates stay closed. Standard-cell power must then be at most 15% of its value at full load. Only the free branch, the
-trunk and the three gate cells are clocked, and every other cell merely leaks. The ``adc_clk`` flops stop with their
-clock.
+With the receiver off (ADC clock stopped, core clock running) no sample arrives and the ADC stream counts as
+stopped, so the array, metric, replay and capture gates stay closed, and the register gate opens only for a host
+access or an event. Standard-cell power must then be at most 15% of its value at full load. Only the trunk, the
+free branch and the five gate cells are clocked, and every other cell merely leaks. The ``adc_clk`` flops stop with
+their clock.
 
-A flop's clock pin costs about 30 fJ per cycle at the typical corner (21 fJ inside a ``sg13g2_sdfrbpq_1``, plus its
-2.9 fF pin and about 3 fF of wire), and its share of the leaf buffers adds about a quarter. The full-load figure
-assumes about 60 pJ per cycle for logic and data flops, mostly in the lanes. The flops of each branch are traced from
-the gate outputs in the placed database of run 5.
+``scripts/idle_power.sh`` (``make idle-power``) measures the ratio on the final netlist with parasitics extracted
+from the final layout, at the typical corner. The activity comes from the bench's ``workload`` run (full load) and
+its ``idle`` run (150 us with ``adc_clk`` held), both simulated on the netlist and dumped only inside the windows
+that the bench prints. Standard-cell power counts the sequential, combinational and clock groups, and leaves the
+SRAMs and pads out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 30 18 18 34
 
-   * - Part
-     - Flops
-     - Branch
-     - Full load (pJ/cycle)
-     - Idle (pJ/cycle)
-   * - correlator array
-     - 1,628
-     - array
-     - 61
-     - 0
-   * - metric and diversity
-     - 1,306
-     - metric
-     - 49
-     - 0
-   * - combiner, replay, output
-     - 445
-     - replay
-     - 17
-     - 0
-   * - capture core side (395), SPI and registers (597), BIST (59), top level (8)
-     - 1,059
-     - free
-     - 40
-     - 40
-   * - capture (ADC side)
-     - 90
-     - ``adc_clk``
-     - 0.1
-     - 0
-   * - trunk, gates, leakage
-     -
-     -
-     - 1
-     - 1
-   * - logic and data flops
-     -
-     -
-     - 60
-     - 0
-   * - total
-     - 4,528
-     -
-     - 228
-     - 41
+   * - Layout
+     - Full load (mW)
+     - Idle (mW)
+     - Ratio
+   * - run 6, three gates
+     - 41.848
+     - 10.691
+     - 25.5%, over the limit
+   * - run 10, five gates
+     - 37.114
+     - 2.132
+     - 5.7%
 
-Three flops in four (3,379 of 4,528) sit behind a gate, against nine in ten in the plan, and by this estimate idle
-power is about 18% of full load, above the 15% limit. Each 100 flops on the free branch cost about 1.6 points of
-the ratio, so at this full load the free branch would have to stay under about 880 flops. The 60 pJ for logic and
-data flops is the plan's assumption. This estimate meets the limit only if they take at least 104 pJ per cycle.
-The figures rest on the typical corner and on placement, so they remain estimates until the power run on the final
-netlist measures the ratio with the activity of the idle and workload runs.
+In run 6 the free branch held about 1,060 flops, and each cost about 5 uW from its clock pin alone in idle. The
+register file (2.62 mW) and the core side of capture (1.99 mW) were most of it, and the free branch's part of the
+tree drew most of the 5.05 mW of clock power in idle. Combinational power at full load was 5.2 mW, a quarter of what
+the first estimate had assumed, so the clock decided the ratio. With the register and capture gates, the free branch
+holds the SPI slave, the BIST controller, the synchronizers, the reset synchronizers and a few register-file flops,
+about 150 flops, and the trunk and that branch draw most of what remains in idle. These figures rest on the typical
+corner alone.
 
 Scan chains
 -----------
@@ -1109,15 +1086,15 @@ the eight chains hold
 
    L = ceil(N / 8) flops on (N mod 8) chains and floor(N / 8) on the rest   (all eight hold N / 8 when N mod 8 = 0)
 
-so their lengths differ by at most one flop. In run 5, N = 4,528, so all eight chains hold 566 flops, and a shift
-of one pattern takes 566 cycles, 22.6 us at 25 MHz. Chain k enters on ``adc_data[k]`` and leaves on ``out_data[k]``.
-The flops are ordered by branch (``adc_clk``, free, array, metric, replay), within each branch in 40 um rows of
-alternating direction, and the order is cut into the eight chains.
+so their lengths differ by at most one flop. In run 9, N = 4,530, so chains 0 and 1 hold 567 flops and the other six
+566, and a shift of one pattern takes 567 cycles, 22.7 us at 25 MHz. Chain k enters on ``adc_data[k]`` and leaves
+on ``out_data[k]``. The flops are ordered by branch (``adc_clk``, free, capture, regs, array, metric, replay), within
+each branch in 40 um rows of alternating direction, and the order is cut into the eight chains.
 
 Lockup latches (``sg13g2_dllrq_1``) add no shift cycle, because each one passes its bit on in the low phase of the
-same cycle. They sit wherever a chain passes between the ``adc_clk`` branch, the three gated branches and the free
-branch. Run 5 has four: ``adc_clk`` to free in chain 0, free to array in chain 2, array to metric in chain 4 and
-metric to replay in chain 7. No chain ends on the first stage of a synchronizer.
+same cycle. They sit wherever a chain passes between the ``adc_clk`` branch, the five gated branches and the free
+branch. Run 9 has six: two in chain 0 and one each in chains 1, 2, 4 and 7. No chain ends on the first stage of a
+synchronizer.
 
 Resets
 ------

@@ -313,7 +313,7 @@ unknown, and the pads the kit's I/O models.
 Results
 ~~~~~~~
 
-The table gives the runs on the netlist of run 5, written from the placed database.
+The table gives the runs on the final netlist of run 10 (``make sims`` and ``make sims-fault``).
 
 .. list-table::
    :header-rows: 1
@@ -324,45 +324,40 @@ The table gives the runs on the netlist of run 5, written from the placed databa
      - Time (s)
      - Status
    * - scan shift
-     - 8 chains of 566 flops, 574 bits each in order, 1,140 shift cycles
-     - 58
+     - chains of 567, 567 and six of 566 flops, 575 bits each in order, 1,142 shift cycles
+     - 42
      - pass
    * - BIST
      - BIST_STATUS 11111111. Done read 0 in the status scan begun 88.8 us after the start and 1 in the one begun
        at 92.1 us.
-     - 124
+     - 89
      - pass
    * - four-state reset, RTL
      - no unknown output, counters 200, 200, 0 and 0
-     - 7
+     - 2
      - pass
    * - four-state reset, netlist
      - no unknown output, counters 200, 200, 0 and 0
-     - 190
+     - 63
      - pass
    * - scan shift, open scan input
-     - chain 3 loses all 574 bits, the other seven pass
-     - 68
+     - chain 3 loses all 575 bits, the other seven pass
+     - 37
      - fails as expected
    * - scan shift, no reset bypass
-     - every chain loses 270 to 305 of its 574 bits, which read 0 once the core domain is cleared
-     - 27
+     - every chain loses 271 to 305 of its 575 bits, which read 0 once the core domain is cleared
+     - 22
      - fails as expected
    * - BIST, damaged
      - BIST_STATUS 01111111, only the ``u_pkt_b1`` pass bit at 0
-     - 113
+     - 69
      - fails as expected
    * - four-state reset, damaged
-     - ``out_data`` unknown from the first check during reset, every counter unknown
-     - 285
+     - ``out_data`` unknown from the first check during reset, at 8.7 ns
+     - 184
      - fails as expected
 
-A netlist written from ``build/pdet/4_cts.odb``, after the clock tree and hold repair, passed all three runs as
-well (48 s, 129 s and 173 s for the netlist). With the kit's Verilog models in place of the Liberty models, its scan
-shift also passed.
-
-Note that the netlists written from both databases give the tie cell of each lockup latch and the net that it
-drives the same name, which Icarus rejects. For these runs the four nets were renamed in a copy of each netlist.
+The same runs passed, and failed on the damaged copies, on the final netlist of run 9.
 
 The simulations have no delays, so they check connectivity and sequence, not timing. Shift and capture timing is
 closed in the shift and capture modes of the sign-off run. Capture cycles and ATPG patterns are not simulated, and

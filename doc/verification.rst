@@ -10,8 +10,9 @@ behaviour. The bench's twelve runs are listed in ``tb/README.rst``, and the netl
 Results
 -------
 
-The figures below come from ``signoff run signoff/pdet.toml --only`` with these checks, as CI runs them: bench and
-mutants on commit 8ea2f7e, coverage on commit 2524f8f.
+The figures below come from ``signoff run signoff/pdet.toml --only`` with these checks, as CI runs them, on the frozen
+RTL of commit ffcdab9. The bench, coverage and mutant figures did not change with the register and capture clock
+gates of that commit, and the four survivors are the same mutants as before.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ mutants on commit 8ea2f7e, coverage on commit 2524f8f.
      - Result
    * - bench
      - every run passes
-     - 12 of 12, 22 s together with Verilator
+     - 12 of 12, 35 s together with Verilator
    * - ``bench_search_permille``
      - 1,000 or more
      - 1,000

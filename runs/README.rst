@@ -91,14 +91,48 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - as run 5
      - :doc:`placement_lanes6`
 
-Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode.
+   * - 8
+     - 5783f6b, flow of b802cdd
+     - GDS, sign-off without the bench checks
+     - -1.771 (``spi_mosi``, capture-mode hold cells), +0.010 elsewhere
+     - \-
+     - +0.053
+     - 0
+     - 34 density markers (Metal2 to Metal5)
+     - 745,830 cells
+     - :doc:`layout_signoff_pass`
 
-The placed layout of run 5:
+   * - 9
+     - ffcdab9 (frozen), flow of 1415050
+     - GDS, full sign-off
+     - -0.032 (capture recovery), +0.055 elsewhere
+     - -0.063
+     - +0.071
+     - 0
+     - 0
+     - 751,873 cells
+     - :doc:`layout_signoff_pass`
+
+   * - 10
+     - ffcdab9 (frozen), flow of d3fac4f
+     - run 9 from the hold stage, GDS, full sign-off: OPEN on the bond pads alone
+     - +0.055
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 752,111 cells
+     - :doc:`layout_signoff_pass`
+
+Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode. The slack
+of runs 8 and 9 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
+
+The placed layout of run 9:
 
 .. image:: pdet_placed.png
    :width: 400
 
-The routed layout of run 6, with its fill cells:
+The routed layout of run 9, with its fill cells and the metal fill of the database (the GDS adds its own fill):
 
 .. image:: pdet_routed.png
    :width: 400
