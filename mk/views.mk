@@ -7,10 +7,10 @@ STA := sta -no_init -no_splash -exit
 
 # Corners and modes as the sign-off configuration lists them
 VIEW_CORNERS := $(shell python3 -c 'import tomllib; \
-	print(*(corner["name"] for corner in tomllib.load(open("signoff/pdet.toml", "rb"))["corner"]))')
+	print(*(corner["name"] for corner in tomllib.load(open("signoff/pdet_common.toml", "rb"))["corner"]))')
 VIEW_MODES := $(shell python3 -c 'import tomllib; \
-	print(*(mode["name"] for mode in tomllib.load(open("signoff/pdet.toml", "rb"))["mode"]))')
-mode_sdc = python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/pdet.toml", "rb"))["mode"]; \
+	print(*(mode["name"] for mode in tomllib.load(open("signoff/pdet_common.toml", "rb"))["mode"]))')
+mode_sdc = python3 -c 'import sys, tomllib; modes = tomllib.load(open("signoff/pdet_common.toml", "rb"))["mode"]; \
 	print(*next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1]))' $(1)
 
 VIEW_NETLISTS := $(VIEWS)/pdet_chip.v $(VIEWS)/pdet_chip_pg.v $(VIEWS)/pdet_chip.lef
@@ -22,15 +22,15 @@ VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS)/pdet_chip_%.sdc)
 
 views: pad-map-csv $(VIEWS)/pdet_chip.gds $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 	@[ -n "$(VIEW_CORNERS)" ] && [ -n "$(VIEW_MODES)" ] || { \
-		echo "views: FAIL, no corners or modes read from signoff/pdet.toml"; exit 1; }
+		echo "views: FAIL, no corners or modes read from signoff/pdet_common.toml"; exit 1; }
 	@echo "views: in $(VIEWS)"
 	@for view in $(VIEWS)/*; do printf "views: %6s  %s\n" "$$(du -h $$view | cut -f1)" "$$(basename $$view)"; done
 
-$(VIEWS)/pdet_chip.gds: $(BUILD)/6_final.gds
+$(VIEWS)/pdet_chip.gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEW_NETLISTS) &: $(BUILD)/6_final.gds scripts/write_views.tcl
+$(VIEW_NETLISTS) &: $(FINAL_GDS) scripts/write_views.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: netlists and abstract, log in $(LOGS)/views.log"
 	VIEWS=$(VIEWS) $(OPENROAD) -log $(LOGS)/views.log scripts/write_views.tcl > /dev/null || { \
@@ -38,17 +38,17 @@ $(VIEW_NETLISTS) &: $(BUILD)/6_final.gds scripts/write_views.tcl
 	@grep -E "^write_views:" $(LOGS)/views.log
 
 # Copy the extraction that the sign-off timed, which only a run of the sign-off writes
-$(VIEWS)/pdet_chip_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef $(BUILD)/6_final.gds
+$(VIEWS)/pdet_chip_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef $(FINAL_GDS)
 	@[ $< -nt $(BUILD)/6_final.odb ] || { \
 		echo "views: FAIL, $< is older than $(BUILD)/6_final.odb; run make signoff on this layout first"; exit 1; }
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 $(SIGNOFF_OUT)/parasitics/%.spef:
-	@echo "views: FAIL, $@ is missing; run make signoff (signoff run signoff/pdet.toml) on this layout first"
+	@echo "views: FAIL, $@ is missing; run make signoff (signoff run $(SIGNOFF_CONFIG)) on this layout first"
 	@exit 1
 
-$(VIEWS)/pdet_chip_%.lib: $(VIEWS)/pdet_chip_%.spef $(BUILD)/6_final.gds scripts/write_views_timing.tcl $(SDC)
+$(VIEWS)/pdet_chip_%.lib: $(VIEWS)/pdet_chip_%.spef $(FINAL_GDS) scripts/write_views_timing.tcl $(SDC)
 	@mkdir -p $(LOGS)
 	@echo "views: timing model at $*, log in $(LOGS)/views_timing_$*.log"
 	CORNER=$* SDC_FILES="$$($(call mode_sdc,func))" VIEWS=$(VIEWS) \
@@ -56,7 +56,7 @@ $(VIEWS)/pdet_chip_%.lib: $(VIEWS)/pdet_chip_%.spef $(BUILD)/6_final.gds scripts
 		grep -E "^write_views_timing:" $(LOGS)/views_timing_$*.log; exit 1; }
 	@grep -E "^write_views_timing:" $(LOGS)/views_timing_$*.log
 
-$(VIEWS)/pdet_chip_%.sdc: $(VIEW_SPEFS) $(BUILD)/6_final.gds scripts/write_views_sdc.tcl $(SDC)
+$(VIEWS)/pdet_chip_%.sdc: $(VIEW_SPEFS) $(FINAL_GDS) scripts/write_views_sdc.tcl $(SDC)
 	@mkdir -p $(LOGS)
 	@echo "views: constraints of mode $*, log in $(LOGS)/views_sdc_$*.log"
 	MODE=$* SDC_FILES="$$($(call mode_sdc,$*))" VIEWS=$(VIEWS) \
