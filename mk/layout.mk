@@ -1,6 +1,5 @@
 # Clock trees, routing and finishing
 
-LAYOUT := build/layout
 REPAIR_MODES := func shift capture bist tap
 ECO_MODES ?= func capture bist shift tap func
 
@@ -97,40 +96,61 @@ $(BUILD)/6_final.gds: $(BUILD)/5_hold.odb $(BUILD)/finish.key
 		> $(LOGS)/6_fill.log 2>&1
 	@grep -E "^fill_frontend:" $(LOGS)/6_fill.log
 
+# Layout under check
+BASE_BUILD ?= $(BUILD)
+SIGNOFF_CONFIG ?= signoff/pdet.toml
+
+# A layout that the stage rules above did not build (an ECO's) is named by its absolute path, which no stage rule
+# matches, so make only compares its date and never starts a stage in that folder. Its scratch files go beside it
+# to avoid overwriting those of the base layout.
+ifeq ($(BUILD),$(BASE_BUILD))
+FINAL_GDS := $(BUILD)/6_final.gds
+CHECK_DIR := build
+else
+FINAL_GDS := $(abspath $(BUILD)/6_final.gds)
+CHECK_DIR := $(BUILD)/checks
+endif
+LAYOUT := $(CHECK_DIR)/layout
+
 # Insertion delay and skew of core_clk at the slow corner
-check-clock-tree: $(BUILD)/6_final.gds
+check-clock-tree: $(FINAL_GDS)
 	@mkdir -p $(LAYOUT)
 	$(OPENROAD) -log $(LAYOUT)/clock_tree_check.log scripts/clock_tree_check.tcl > /dev/null
 	@grep -E "^clock_tree_check|^branch|^(all|free|array|metric|replay|regs|capture) " $(LAYOUT)/clock_tree_check.log
 
-# The check must reject a tree with one SRAM clocked late
-check-clock-tree-fault: $(BUILD)/4_cts.odb
+# The check must reject a tree with one SRAM clocked late. An ECO has no tree stage of its own, so the fault goes
+# into the base flow's tree.
+check-clock-tree-fault: $(BASE_BUILD)/4_cts.odb
 	@mkdir -p $(LAYOUT)
-	$(OPENROAD) -log $(LAYOUT)/clock_tree_fault.log tests/clock_tree_fault.tcl > /dev/null
+	@echo "check-clock-tree-fault: delaying u_coef's clock in a copy of $<"
+	BUILD=$(BASE_BUILD) FAULT_DB=$(LAYOUT)/clock_tree_fault.odb $(OPENROAD) -log $(LAYOUT)/clock_tree_fault.log \
+		tests/clock_tree_fault.tcl > /dev/null
 	@if LAYOUT_DB=$(LAYOUT)/clock_tree_fault.odb $(OPENROAD) -log $(LAYOUT)/clock_tree_check_fault.log \
 		scripts/clock_tree_check.tcl > /dev/null; then \
 		echo "check-clock-tree-fault: FAIL, the check passed a late SRAM clock"; exit 1; fi
 	@grep -E "^clock_tree_check: (FAIL|[0-9]+ sinks)" $(LAYOUT)/clock_tree_check_fault.log
-	@echo "check-clock-tree-fault: PASS, the check caught the late SRAM clock"
+	@echo "check-clock-tree-fault: PASS, the check caught the late SRAM clock in $<"
 
 # Hold buffers against the cell area
-check-hold-share: $(BUILD)/6_final.gds
+check-hold-share: $(FINAL_GDS)
 	@mkdir -p $(LAYOUT)
 	$(OPENROAD) -log $(LAYOUT)/hold_share.log scripts/hold_share.tcl > /dev/null
 	@grep -E "^hold_share" $(LAYOUT)/hold_share.log
 
-# The check must reject a database padded with hold buffers
-check-hold-share-fault: $(BUILD)/4_cts.odb
+# The check must reject a database padded with hold buffers, again in the base flow's tree
+check-hold-share-fault: $(BASE_BUILD)/4_cts.odb
 	@mkdir -p $(LAYOUT)
-	$(OPENROAD) -log $(LAYOUT)/hold_share_fault.log tests/hold_share_fault.tcl > /dev/null
+	@echo "check-hold-share-fault: adding hold buffers to a copy of $<"
+	BUILD=$(BASE_BUILD) FAULT_DB=$(LAYOUT)/hold_share_fault.odb $(OPENROAD) -log $(LAYOUT)/hold_share_fault.log \
+		tests/hold_share_fault.tcl > /dev/null
 	@if LAYOUT_DB=$(LAYOUT)/hold_share_fault.odb $(OPENROAD) -log $(LAYOUT)/hold_share_check_fault.log \
 		scripts/hold_share.tcl > /dev/null; then \
 		echo "check-hold-share-fault: FAIL, the check passed too many hold buffers"; exit 1; fi
 	@grep -E "^hold_share: (FAIL|build)" $(LAYOUT)/hold_share_check_fault.log
-	@echo "check-hold-share-fault: PASS, the check caught the extra hold buffers"
+	@echo "check-hold-share-fault: PASS, the check caught the extra hold buffers in $<"
 
 # TopMetal2 spacing of wide lines on the final GDS
-check-tm2-spacing: $(BUILD)/6_final.gds
+check-tm2-spacing: $(FINAL_GDS)
 	$$PYTHON_EXE scripts/tm2_spacing.py $(BUILD)/6_final.gds
 
 # The check must reject two wide lines 4 um apart
@@ -146,13 +166,13 @@ check-layout: check-clock-tree check-clock-tree-fault check-hold-share check-hol
 	check-tm2-spacing-fault check-top-layer check-top-layer-fault
 
 # Signal and clock nets no higher than Metal5, port pins above it only on their bond pads
-check-top-layer: $(BUILD)/6_final.gds
+check-top-layer: $(FINAL_GDS)
 	@mkdir -p $(LAYOUT)
 	@openroad -python -no_init -exit scripts/top_layer.py $(BUILD)/6_final.odb > $(LAYOUT)/top_layer.log 2>&1; \
 		status=$$?; grep -E "^top_layer" $(LAYOUT)/top_layer.log; exit $$status
 
 # The check must reject a wire, a special wire and a port pin above Metal5
-check-top-layer-fault: $(BUILD)/6_final.gds
+check-top-layer-fault: $(FINAL_GDS)
 	@mkdir -p $(LAYOUT)
 	openroad -python -no_init -exit tests/top_layer_fault.py $(BUILD)/6_final.odb $(LAYOUT)/top_layer_fault.odb \
 		2>&1 | grep -E "^top_layer_fault"
@@ -164,11 +184,11 @@ check-top-layer-fault: $(BUILD)/6_final.gds
 	@echo "check-top-layer-fault: PASS, the check caught all three faults"
 
 # Global density of every layer of the final GDS against the kit's limits
-check-fill-density: $(BUILD)/6_final.gds
+check-fill-density: $(FINAL_GDS)
 	$$PYTHON_EXE scripts/fill_density.py $(BUILD)/6_final.gds
 
 # The check must reject the GDS as streamed, before the front-end fill
-check-fill-density-fault: $(BUILD)/6_final.gds
+check-fill-density-fault: $(FINAL_GDS)
 	@mkdir -p $(LAYOUT)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
 		klayout -n sg13g2 -zz -r scripts/stream_gds.py -rd build=$(BUILD) -rd output=$(LAYOUT)/unfilled.gds \
@@ -180,7 +200,7 @@ check-fill-density-fault: $(BUILD)/6_final.gds
 
 # Timing of the final layout with its metal fill on the ground net, where the extractor counts it. Grounded fill
 # takes more capacitance from a wire than floating fill, so this bounds the fill's effect on the signed-off timing.
-$(LAYOUT)/fill_timing/fill_shapes.txt: $(BUILD)/6_final.gds
+$(LAYOUT)/fill_timing/fill_shapes.txt: $(FINAL_GDS)
 	@mkdir -p $(LAYOUT)/fill_timing
 	$$PYTHON_EXE scripts/fill_shapes.py $(BUILD)/6_final.gds $@
 
@@ -188,7 +208,7 @@ check-fill-timing: $(LAYOUT)/fill_timing/fill_shapes.txt
 	BUILD=$(BUILD) FILL_SHAPES=$(LAYOUT)/fill_timing/fill_shapes.txt $(OPENROAD) -log $(LAYOUT)/fill_timing/fill_timing.log \
 		flow/fill_timing.tcl > /dev/null
 	@grep -E "^fill_timing:" $(LAYOUT)/fill_timing/fill_timing.log
-	@signoff run signoff/pdet.toml --only parasitics,slack,electrical -D build=$(BUILD) -D final=6_fill_timing \
+	@signoff run $(SIGNOFF_CONFIG) --only parasitics,slack,electrical -D build=$(BUILD) -D final=6_fill_timing \
 		--out $(LAYOUT)/fill_timing/signoff -j $(THREADS) > $(LAYOUT)/fill_timing/signoff.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL) |^ +fail |^figures|^SIGNOFF" $(LAYOUT)/fill_timing/signoff.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^SIGNOFF PARTIAL" $(LAYOUT)/fill_timing/signoff.log; then \
@@ -201,7 +221,7 @@ check-fill-timing-fault: $(LAYOUT)/fill_timing/fill_shapes.txt
 		> $(LAYOUT)/fill_timing/fill_shapes_fault.txt
 	BUILD=$(BUILD) FILL_SHAPES=$(LAYOUT)/fill_timing/fill_shapes_fault.txt FILL_TO=6_fill_timing_fault \
 		$(OPENROAD) -log $(LAYOUT)/fill_timing/fill_timing_fault.log flow/fill_timing.tcl > /dev/null
-	@signoff run signoff/pdet.toml --only parasitics,slack,electrical -D build=$(BUILD) -D final=6_fill_timing_fault \
+	@signoff run $(SIGNOFF_CONFIG) --only parasitics,slack,electrical -D build=$(BUILD) -D final=6_fill_timing_fault \
 		--out $(LAYOUT)/fill_timing/signoff_fault -j $(THREADS) > $(LAYOUT)/fill_timing/signoff_fault.log 2>&1; \
 	grep -E "^(PASS|FAIL) |^figures|^SIGNOFF" $(LAYOUT)/fill_timing/signoff_fault.log; \
 	grep -q "^SIGNOFF FAIL" $(LAYOUT)/fill_timing/signoff_fault.log || { \

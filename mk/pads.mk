@@ -8,7 +8,7 @@ PAD_CHECK := $(BUILD)/pad_map
 pad-map-csv: $(BUILD)/views/pad_map.csv
 
 # Pad map of the final layout
-$(BUILD)/views/pad_map.csv: $(BUILD)/6_final.gds scripts/pad_map.tcl
+$(BUILD)/views/pad_map.csv: $(FINAL_GDS) scripts/pad_map.tcl
 	@mkdir -p $(BUILD)/views $(LOGS)
 	@PAD_MAP_DB=$(BUILD)/6_final.odb PAD_MAP_CSV=$@ $(OPENROAD) scripts/pad_map.tcl > $(LOGS)/pad_map.log 2>&1; \
 		status=$$?; grep -E "pad_map:|Error" $(LOGS)/pad_map.log; exit $$status

@@ -1,9 +1,9 @@
 # Idle power against full load
 
-POWER_DIR ?= build/power
+POWER_DIR ?= $(CHECK_DIR)/power
 POWER_NETLIST := $(or $(NETLIST),$(BUILD)/6_final.v)
 POWER_DB := $(or $(DATABASE),$(BUILD)/6_final.odb)
-POWER_LAYOUT := $(if $(NETLIST)$(DATABASE),,$(BUILD)/6_final.gds)
+POWER_LAYOUT := $(if $(NETLIST)$(DATABASE),,$(FINAL_GDS))
 
 export POWER_DIR
 

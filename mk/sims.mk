@@ -1,7 +1,14 @@
 # Final-netlist simulations: scan shift, BIST readback and the four-state reset
 
-SIMS := build/sims
-SIM_NETLIST := $(or $(NETLIST),$(wildcard $(BUILD)/6_final.v),$(SIMS)/pdet_place.v)
+SIMS := $(CHECK_DIR)/sims
+SIM_SRC ?= tests/sims
+DESIGN_JSON ?= design.json
+
+export SIMS SIM_SRC DESIGN_JSON
+
+# Only the base flow has a placed database to fall back on
+SIM_FALLBACK := $(if $(filter $(BASE_BUILD),$(BUILD)),$(SIMS)/pdet_place.v,$(BUILD)/6_final.v)
+SIM_NETLIST := $(or $(NETLIST),$(wildcard $(BUILD)/6_final.v),$(SIM_FALLBACK))
 
 .PHONY: sims sims-fault sim-scan-shift sim-bist sim-reset-x sim-scan-shift-fault sim-bist-fault sim-reset-x-fault
 

@@ -3,8 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${1:-${NETLIST:-build/pdet/6_final.v}}
-database=${2:-${DATABASE:-build/pdet/6_final.odb}}
+build=${BUILD:-build/pdet}
+netlist=${1:-${NETLIST:-$build/6_final.v}}
+database=${2:-${DATABASE:-$build/6_final.odb}}
+design_json=${DESIGN_JSON:-design.json}
 out=${POWER_DIR:-build/power}
 threads=${THREADS:-4}
 idle_test=${IDLE_TEST:-idle}
@@ -18,19 +20,19 @@ fail() {
 }
 
 # Check the inputs
-for file in "$netlist" "$database" design.json tests/power/power_dump.sv; do
+for file in "$netlist" "$database" "$design_json" tests/power/power_dump.sv; do
     [ -f "$file" ] || fail "no $file"
 done
 case $parasitics in
     extract|placement) ;;
     *) fail "POWER_PARASITICS must be extract or placement" ;;
 esac
-echo "idle_power: netlist $netlist, database $database, parasitics by $parasitics"
+echo "idle_power: netlist $netlist, database $database, design $design_json, parasitics by $parasitics"
 
 # Read the design and its bench from design.json
-settings=$(python3 - <<'EOF'
-import json, shlex
-design = json.load(open("design.json"))
+settings=$(python3 - "$design_json" <<'EOF'
+import json, shlex, sys
+design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 flags = ["-I" + path for path in bench["inc"]] + ["-D" + name for name in bench.get("defines") or []]
 print("rtl_files=" + shlex.quote(" ".join(design["files"])))
@@ -39,7 +41,7 @@ print("bench_flags=" + shlex.quote(" ".join(flags)))
 print("timescale=" + shlex.quote(bench.get("timescale") or "1ns/1ps"))
 print("period_ns=" + shlex.quote(str(design["clocks"][0]["period_ns"])))
 EOF
-) || fail "design.json cannot be read"
+) || fail "$design_json cannot be read"
 eval "$settings"
 
 # Build cell models from the typical Liberty, and keep the signals inside them out of the dump

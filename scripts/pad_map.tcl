@@ -1,7 +1,8 @@
 # Pad map
 
-set database [expr {[info exists ::env(PAD_MAP_DB)] ? $::env(PAD_MAP_DB) : "build/pdet/6_final.odb"}]
-set output [expr {[info exists ::env(PAD_MAP_CSV)] ? $::env(PAD_MAP_CSV) : "build/pdet/views/pad_map.csv"}]
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/pdet"}]
+set database [expr {[info exists ::env(PAD_MAP_DB)] ? $::env(PAD_MAP_DB) : "$build_dir/6_final.odb"}]
+set output [expr {[info exists ::env(PAD_MAP_CSV)] ? $::env(PAD_MAP_CSV) : "$build_dir/views/pad_map.csv"}]
 
 # Read the database
 if {![file exists $database]} {

@@ -12,8 +12,13 @@ pick_netlist "${1:-}"
 name=$(basename "$netlist" .v)
 
 # Run the RTL first, whose datapath registers and SRAMs start unknown
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-echo "$tag: RTL from design.json, ${#rtl[@]} files"
+design_json=${DESIGN_JSON:-design.json}
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+if [ ${#rtl[@]} -eq 0 ]; then
+    echo "$tag: FAIL, no RTL files read from $design_json"
+    exit 1
+fi
+echo "$tag: RTL from $design_json, ${#rtl[@]} files"
 run_bench "reset_x_rtl_$name" reset_x_tb "RESET X PASS" "${rtl[@]}" -- "+frames=$frames" +search || status=1
 
 run_bench "reset_x_$name" reset_x_tb "RESET X PASS" "$netlist" -- "+frames=$frames" +search || status=1

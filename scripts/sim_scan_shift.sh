@@ -6,7 +6,7 @@ tag=sim_scan_shift
 source tests/sims/sim_setup.sh
 
 pick_netlist "${1:-}"
-report=${2:-build/pdet/reports/scan_chains.txt}
+report=${2:-${BUILD:-build/pdet}/reports/scan_chains.txt}
 
 # Take each chain's length from the flow's report
 if [ ! -f "$report" ]; then

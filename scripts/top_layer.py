@@ -3,6 +3,7 @@
 # Signal and clock nets route on Metal1 to Metal5. A chip port's pin is its bond pad, which the kit draws on
 # TopMetal2, so a port pin above Metal5 passes only where it lies on a bond pad of its own net.
 
+import os
 import sys
 
 import odb
@@ -11,7 +12,7 @@ from openroad import Design, Tech
 TOP_LAYER = "Metal5"
 BOND_PAD = "bondpad_70x70"
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/pdet/6_final.odb"
+path = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.environ.get("BUILD", "build/pdet"), "6_final.odb")
 tech = Tech()
 design = Design(tech)
 design.readDb(path)

@@ -15,4 +15,5 @@ for {set index 0} {$index < 4} {incr index} {
         -buffer_name clock_fault_$index -net_name clock_fault_${index}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 puts "clock_tree_fault: four delay cells ahead of u_coef's clock pins"
-write_db build/layout/clock_tree_fault.odb
+set fault_db [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/layout/clock_tree_fault.odb"}]
+write_db $fault_db

@@ -18,4 +18,5 @@ for {set index 0} {$index < $count} {incr index} {
     odb::dbInst_create $block $master hold[expr {900000 + $index}]
 }
 puts "hold_share_fault: added $count delay cells named as hold buffers"
-write_db build/layout/hold_share_fault.odb
+set fault_db [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/layout/hold_share_fault.odb"}]
+write_db $fault_db

@@ -1,6 +1,8 @@
 # Common setup of the final-netlist simulations
 
 sims_dir=${SIMS:-build/sims}
+sim_src=${SIM_SRC:-tests/sims}
+build=${BUILD:-build/pdet}
 kit_refs=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$sims_dir"
 
@@ -9,17 +11,17 @@ pick_netlist() {
     local given="$1"
     if [ -n "$given" ]; then
         netlist="$given"
-    elif [ -f build/pdet/6_final.v ]; then
-        netlist=build/pdet/6_final.v
+    elif [ -f "$build/6_final.v" ]; then
+        netlist=$build/6_final.v
     else
         netlist=$sims_dir/pdet_place.v
-        if [ ! -f build/pdet/3_place.odb ]; then
-            echo "$tag: FAIL, neither build/pdet/6_final.v nor build/pdet/3_place.odb exists"
+        if [ ! -f "$build/3_place.odb" ]; then
+            echo "$tag: FAIL, neither $build/6_final.v nor $build/3_place.odb exists"
             exit 1
         fi
-        if [ ! -f "$netlist" ] || [ build/pdet/3_place.odb -nt "$netlist" ]; then
-            echo "$tag: writing $netlist from build/pdet/3_place.odb"
-            DATABASE=build/pdet/3_place.odb NETLIST=$netlist \
+        if [ ! -f "$netlist" ] || [ "$build/3_place.odb" -nt "$netlist" ]; then
+            echo "$tag: writing $netlist from $build/3_place.odb"
+            DATABASE=$build/3_place.odb NETLIST=$netlist \
                 openroad -no_init -exit tests/sims/write_netlist.tcl > "$sims_dir/write_netlist.log" 2>&1 || {
                 echo "$tag: FAIL, openroad could not write the netlist, see $sims_dir/write_netlist.log"
                 exit 1
@@ -70,9 +72,9 @@ run_bench() {
     [ $# -gt 0 ] && shift
     plusargs=("$@")
 
-    echo "$tag: compiling $name, log in $sims_dir/$name.log"
-    if ! iverilog -g2012 -DFUNCTIONAL -Itests/sims -s "$top" -o "$sims_dir/$name.vvp" \
-        "tests/sims/$top.v" "${models[@]}" "${design[@]}" > "$sims_dir/$name.log" 2>&1; then
+    echo "$tag: compiling $name from $sim_src/$top.v, log in $sims_dir/$name.log"
+    if ! iverilog -g2012 -DFUNCTIONAL "-I$sim_src" -s "$top" -o "$sims_dir/$name.vvp" \
+        "$sim_src/$top.v" "${models[@]}" "${design[@]}" > "$sims_dir/$name.log" 2>&1; then
         grep -v "^\s*:" "$sims_dir/$name.log" | head -20
         echo "$tag: FAIL, $name does not compile"
         return 1
