@@ -35,7 +35,9 @@ signoff_step() {
 }
 
 step vectors python3 model/gen_vectors.py --check
+step eco1_sources make eco1-src
 step function signoff_step run signoff/pdet.toml --only "$function_checks" --out build/ci/function -j "$threads"
+step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench --out build/ci/eco1_function -j "$threads"
 step flow make ci-flow THREADS="$threads"
 step early signoff_step run signoff/pdet.toml --early build/pdet/3_place.odb --out build/ci/early -j "$threads"
 step floorplan make check-floorplan THREADS="$threads"
@@ -44,7 +46,7 @@ step pad_map make check-pad-map THREADS="$threads"
 step pad_map_fault make check-pad-map-fault THREADS="$threads"
 
 # Show the verdicts
-grep -h "^SIGNOFF" build/ci/function.log build/ci/early.log 2>/dev/null || true
+grep -h "^SIGNOFF" build/ci/function.log build/ci/eco1_function.log build/ci/early.log 2>/dev/null || true
 [ -z "$failures" ] || echo "ci: failed steps:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
