@@ -35,7 +35,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
-# Lift dont_touch for the window, since a pin of such a cell or net cannot be joined again
+# Lift dont_touch while routing, since a pin of such a cell or net cannot be joined again
 set held_insts [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
 set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? [$net getName] : [continue]} }]
 foreach inst $held_insts {
@@ -93,12 +93,6 @@ foreach net [$block getNets] {
     }
 }
 puts "eco1_route: $touched nets to route, $new_nets of them new, $dead_nets nets of unloaded gates taken off"
-foreach inst $held_insts {
-    $inst setDoNotTouch 1
-}
-foreach name $held_nets {
-    [$block findNet $name] setDoNotTouch 1
-}
 
 # Route them globally and in detail
 global_route -end_incremental
@@ -158,4 +152,12 @@ puts "eco1_route: [check_antennas -verbose] nets break the antenna rules"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# Hold the spares again
+foreach inst $held_insts {
+    $inst setDoNotTouch 1
+}
+foreach name $held_nets {
+    [$block findNet $name] setDoNotTouch 1
+}
 write_db $::env(TO_DB)
