@@ -18,6 +18,7 @@ $(call eco1_key,synth,flow/setup.tcl flow/synth.tcl)
 $(call eco1_key,logic,flow/setup.tcl flow/libraries.tcl flow/eco1/changed.py flow/eco1/logic.tcl)
 $(call eco1_key,spares,flow/setup.tcl flow/libraries.tcl flow/eco1/place.tcl flow/eco1/spares.tcl)
 $(call eco1_key,route,flow/setup.tcl flow/libraries.tcl flow/eco1/route.tcl)
+$(call eco1_key,antenna,flow/setup.tcl flow/libraries.tcl flow/eco1/place.tcl flow/eco1/antenna.tcl)
 $(call eco1_key,timing,flow/setup.tcl flow/corners.tcl flow/eco1/timing.tcl $(FILL_EXTRACT) $(SDC))
 $(call eco1_key,finish,flow/setup.tcl flow/libraries.tcl flow/eco1/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py)
 
@@ -66,14 +67,20 @@ $(ECO1)/7_3_route.odb: $(ECO1)/7_2_spares.odb $(ECO1)/eco1_route.key
 		$(OPENROAD) -log $(ECO1_LOGS)/7_3_route.log flow/eco1/route.tcl > /dev/null
 	@grep -E "^eco1_route:" $(ECO1_LOGS)/7_3_route.log; grep -E "^\[INFO DRT-0267\]" $(ECO1_LOGS)/7_3_route.log | tail -n 1
 
+# Mend antenna breaks with diodes in filler space, in a session of its own
+$(ECO1)/7_3_antenna.odb: $(ECO1)/7_3_route.odb $(ECO1)/eco1_antenna.key
+	@echo "eco1: antenna repair, log in $(ECO1_LOGS)/7_3_antenna.log"
+	FROM_DB=$< TO_DB=$@ BUILD=$(ECO1) $(OPENROAD) -log $(ECO1_LOGS)/7_3_antenna.log flow/eco1/antenna.tcl > /dev/null
+	@grep -E "^eco1_antenna:" $(ECO1_LOGS)/7_3_antenna.log
+
 # Time every mode on the extraction with the trial fill grounded, as the base ECO stages do
-$(ECO1)/7_4_timing.done: $(ECO1)/7_3_route.odb $(ECO1)/eco1_timing.key
-	@echo "eco1: extracting 7_3_route.odb with its fill, log in $(ECO1)/timing/fill_extract.log"
+$(ECO1)/7_4_timing.done: $(ECO1)/7_3_antenna.odb $(ECO1)/eco1_timing.key
+	@echo "eco1: extracting 7_3_antenna.odb with its fill, log in $(ECO1)/timing/fill_extract.log"
 	@mkdir -p $(ECO1)/timing
-	@bash scripts/fill_extract.sh $(ECO1) 7_3_route $(ECO1)/timing > $(ECO1)/timing/fill_extract.log 2>&1 || { \
-		tail -n 3 $(ECO1)/timing/fill_extract.log; echo "eco1: FAIL, no extraction of 7_3_route.odb"; exit 1; }
+	@bash scripts/fill_extract.sh $(ECO1) 7_3_antenna $(ECO1)/timing > $(ECO1)/timing/fill_extract.log 2>&1 || { \
+		tail -n 3 $(ECO1)/timing/fill_extract.log; echo "eco1: FAIL, no extraction of 7_3_antenna.odb"; exit 1; }
 	@for mode in $(ECO1_MODES); do \
-		MODE=$$mode FROM_DB=$(ECO1)/7_3_route.odb SPEF_DIR=$(ECO1)/timing/signoff/parasitics BUILD=$(ECO1) \
+		MODE=$$mode FROM_DB=$(ECO1)/7_3_antenna.odb SPEF_DIR=$(ECO1)/timing/signoff/parasitics BUILD=$(ECO1) \
 			$(OPENROAD) -log $(ECO1_LOGS)/7_4_timing_$$mode.log flow/eco1/timing.tcl > /dev/null; status=$$?; \
 		grep -E "^eco1_timing:" $(ECO1_LOGS)/7_4_timing_$$mode.log; [ $$status -eq 0 ] || exit 1; \
 	done
@@ -81,7 +88,7 @@ $(ECO1)/7_4_timing.done: $(ECO1)/7_3_route.odb $(ECO1)/eco1_timing.key
 
 $(ECO1)/6_final.gds: $(ECO1)/7_4_timing.done $(ECO1)/eco1_finish.key
 	@echo "eco1: finishing, log in $(ECO1_LOGS)/7_5_finish.log"
-	FROM_DB=$(ECO1)/7_3_route.odb BUILD=$(ECO1) $(OPENROAD) -log $(ECO1_LOGS)/7_5_finish.log flow/eco1/finish.tcl > /dev/null
+	FROM_DB=$(ECO1)/7_3_antenna.odb BUILD=$(ECO1) $(OPENROAD) -log $(ECO1_LOGS)/7_5_finish.log flow/eco1/finish.tcl > /dev/null
 	@grep -E "^eco1_finish:" $(ECO1_LOGS)/7_5_finish.log
 	@mkdir -p $(ECO1)/reports
 	cp $(ECO1_BASE)/reports/scan_chains.txt $(ECO1)/reports/scan_chains.txt

@@ -98,55 +98,9 @@ puts "eco1_route: $touched nets to route, $new_nets of them new, $dead_nets nets
 global_route -end_incremental
 detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter 40 -verbose 1
 
-# Mend antenna breaks with a diode beside each broken gate, in filler space, since jumpers mended none of those seen
-# here and the repair's own diodes need room that the frozen rows do not have
-check_antennas -verbose -report_file $report_dir/7_route_antenna.rpt
-set broken {}
-set net_name ""
-set pin_name ""
-foreach line [split [exec cat $report_dir/7_route_antenna.rpt] \n] {
-    if {[regexp {^\s*Net:\s+(\S+)} $line - net_name]} {
-        continue
-    }
-    if {[regexp {^\s*Pin:\s+(\S+)} $line - pin_name]} {
-        continue
-    }
-    if {[string match *VIOLATED* $line]} {
-        dict set broken "$net_name $pin_name" 1
-    }
-}
-puts "eco1_route: [dict size $broken] gate pins break the antenna rules after the first routing"
-if {[dict size $broken] > 0} {
-    source flow/eco1/place.tcl
-    global_route -start_incremental
-    set diodes 0
-    dict for {key -} $broken {
-        lassign $key net_name pin_name
-        set gate [$block findInst [file dirname $pin_name]]
-        set box [$gate getBBox]
-        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco1_diode_[incr diodes]]
-        lassign [place_group [list $diode] [expr {([$box xMin] + [$box xMax]) / 2.0 / $eco_dbu}] \
-            [expr {([$box yMin] + [$box yMax]) / 2.0 / $eco_dbu}]] x y
-        puts [format "eco1_route: diode %s at %.2f %.2f on %s for %s" [$diode getName] $x $y $net_name $pin_name]
-
-        # Make the net again with the diode, inside the incremental window
-        set net [$block findNet $net_name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set iterms [$net getITerms]
-        set type [$net getSigType]
-        odb::dbNet_destroy $net
-        set net [odb::dbNet_create $block $net_name]
-        $net setSigType $type
-        foreach iterm [concat $iterms [list [$diode findITerm A]]] {
-            $iterm connect $net
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter 40 -verbose 1
-}
-puts "eco1_route: [check_antennas -verbose] nets break the antenna rules"
+# Report antenna breaks for the next step, which mends them in a session of its own, since a second detailed route
+# after new cells in one session crashed in pin access
+puts "eco1_route: [check_antennas -verbose -report_file $report_dir/7_route_antenna.rpt] nets break the antenna rules"
 
 # Join new cells to the supplies with the grid's rules, which the database does not keep
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
