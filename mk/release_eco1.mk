@@ -19,7 +19,7 @@ $(call eco1_key,logic,flow/setup.tcl flow/libraries.tcl flow/eco1/changed.py flo
 $(call eco1_key,spares,flow/setup.tcl flow/libraries.tcl flow/eco1/place.tcl flow/eco1/spares.tcl)
 $(call eco1_key,route,flow/setup.tcl flow/libraries.tcl flow/eco1/route.tcl)
 $(call eco1_key,antenna,flow/setup.tcl flow/libraries.tcl flow/eco1/place.tcl flow/eco1/antenna.tcl)
-$(call eco1_key,timing,flow/setup.tcl flow/corners.tcl flow/eco1/timing.tcl $(FILL_EXTRACT) $(SDC))
+$(call eco1_key,timing,flow/setup.tcl flow/eco1/timing.tcl $(FILL_EXTRACT) $(SDC))
 $(call eco1_key,finish,flow/setup.tcl flow/libraries.tcl flow/eco1/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py)
 
 # Leave the rules out when the own checks parse the Makefile with BUILD set to this folder, where the base stages'
@@ -79,11 +79,12 @@ $(ECO1)/7_4_timing.done: $(ECO1)/7_3_antenna.odb $(ECO1)/eco1_timing.key
 	@mkdir -p $(ECO1)/timing
 	@bash scripts/fill_extract.sh $(ECO1) 7_3_antenna $(ECO1)/timing > $(ECO1)/timing/fill_extract.log 2>&1 || { \
 		tail -n 3 $(ECO1)/timing/fill_extract.log; echo "eco1: FAIL, no extraction of 7_3_antenna.odb"; exit 1; }
-	@for mode in $(ECO1_MODES); do \
-		MODE=$$mode FROM_DB=$(ECO1)/7_3_antenna.odb SPEF_DIR=$(ECO1)/timing/signoff/parasitics BUILD=$(ECO1) \
-			$(OPENROAD) -log $(ECO1_LOGS)/7_4_timing_$$mode.log flow/eco1/timing.tcl > /dev/null; status=$$?; \
-		grep -E "^eco1_timing:" $(ECO1_LOGS)/7_4_timing_$$mode.log; [ $$status -eq 0 ] || exit 1; \
-	done
+	@for mode in $(ECO1_MODES); do for corner in slow fast; do \
+		spef=$(ECO1)/timing/signoff/parasitics/$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+		MODE=$$mode CORNER=$$corner FROM_DB=$(ECO1)/7_3_antenna.odb SPEF=$$spef BUILD=$(ECO1) \
+			$(OPENROAD) -log $(ECO1_LOGS)/7_4_timing_$${mode}_$$corner.log flow/eco1/timing.tcl > /dev/null; status=$$?; \
+		grep -E "^eco1_timing:" $(ECO1_LOGS)/7_4_timing_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done; done
 	@touch $@
 
 $(ECO1)/6_final.gds: $(ECO1)/7_4_timing.done $(ECO1)/eco1_finish.key

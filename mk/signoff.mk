@@ -20,7 +20,7 @@ signoff: private SHELL := /bin/bash
 # sign-off timed, and run the own checks on its layout, the idle-power simulations beside the rest
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p build/own
-	signoff run signoff/pdet.toml -D build=$(BUILD) -j 4 $(SIGNOFF_ARGS) > build/own/signoff.log 2>&1 & base_pid=$$!; \
+	signoff run signoff/pdet.toml -D build=$(BUILD) -j 6 $(SIGNOFF_ARGS) > build/own/signoff.log 2>&1 & base_pid=$$!; \
 	$(MAKE) --no-print-directory eco1 2>&1 | tee build/own/eco1.log; eco1=$${PIPESTATUS[0]}; \
 	wait $$base_pid; base=$$?; grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" build/own/signoff.log; \
 	[ $$eco1 -eq 0 ] || exit 1; \
