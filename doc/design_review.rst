@@ -7,7 +7,9 @@ and the design's own hazards. Every row below is a fault that was shown with a f
 :doc:`spec` and :doc:`interface`, and the last column names the testbench run (``+test=NAME``), the script on the
 final netlist or the flow run (numbered as in the run table under ``runs/``) that covers it. R1 to R10 were found in
 the plan itself, and R11 to R15 while the specification was written. R16 to R20 came later, from the testbench, the
-kit's rule deck and placement, and each of them changed the design.
+kit's rule deck and placement, and each of them changed the design. E1 to E5 come from the review of the release 1.1
+plan, which adds the revision code in metal and the spare cells as an ECO on the final database of release 1.0
+(:doc:`releases`).
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +204,52 @@ kit's rule deck and placement, and each of them changed the design.
        the ground net, and ``make check-fill-timing`` times the final layout with its GDS fill. A wider keep-out
        alone left Metal2 and Metal3 under their window density.
      - Run 13 with its fill grounded: +0.056 ns setup, no pin over a slew or load limit (``make check-fill-timing``).
+   * - E1
+     - The scan stitch takes every scan flop. A spare flop with its clock on a tie lands in mid-chain with no lockup
+       latch and never shifts, so every bit behind it reads constant. Left out of the chains with a tied clock, it
+       leaves unclocked clock pins for the constraint checks, and a later metal change must tap a leaf that the tree
+       built full at 8 loads.
+     - high
+     - The change is an ECO on the final database of release 1.0, so the chains are not stitched again. Each spare
+       flop and spare clock gate is clocked now, on a leaf of the ``core_clk`` tree with room or on a new leaf
+       buffer at the depth of its neighbours. The spare gate's test enable is on the ``scan_en`` tree where a net of
+       it lies within 60 um, and otherwise on a tie with the nearest net named for the later change. The
+       unstitched spares are listed as untested cells in :doc:`test`.
+     - Sign-off of ``pdet_eco1`` (constrained, clocks, electrical). The scan shift simulation on the final netlist
+       of the ECO.
+   * - E2
+     - A cluster of the planned mix has about 25 tied inputs, against a fanout limit of 8 on a tie cell. The
+       floorplan's tie repair gives every load its own tie, which renames the revision ties and breaks their pairs.
+     - high
+     - Several ties per cluster, of both polarities, with at most 8 loads each. Each revision bit has a tie-high
+       and a tie-low cell side by side, so one Metal1 or via change flips it. The ECO places all of them, after the
+       tie repair of the base flow.
+     - Electrical check of the ECO layout in sign-off. The IDCODE read in both acceptance simulations.
+   * - E3
+     - A base-layer comparison of the project's own fails on every run if it wants every layer of the kit's layer
+       map, which names hundreds of layer and purpose pairs that this GDS never uses. The flow's own map names no
+       front-end layer, so a GDS without its front end would pass. The change also had no sign-off configuration.
+     - high
+     - No comparison of the project's own. ``signoff/pdet_eco1.toml`` has the same locked limits, a ``[frozen]``
+       table from the final database of release 1.0 that keeps placement, pins, pin order and outline, and the goal
+       ``cells_moved`` = 0. The RTL and test changes are patches in ``eco/eco1/``.
+     - ``signoff run signoff/pdet_eco1.toml`` (frozen, goals).
+   * - E4
+     - Release 1.0 holds +0.056 ns of setup with its fill grounded, and run 10 lost 0.85 ns to the fill alone. An ECO
+       that extracts and times before it redraws the fill around a few hundred um of new wire can use up that
+       margin without any figure showing it.
+     - high
+     - The ECO draws the fill first and extracts with it grounded, as the ECO, drive and hold stages of the base
+       flow do. The grounded-fill timing and the fill density are checked on the ECO layout.
+     - ``make check-fill-timing`` and ``make check-fill-density`` on the ECO layout in the release run.
+   * - E5
+     - The core side is sized from the cell area at 53% and rounded to the 30.24 um grid. About 16,000 um2 of
+       spares counted at sizing move the core one step up, to 2,195,613 um2 against the locked 2,106,911 um2.
+     - medium
+     - The ECO keeps the outline of release 1.0, so the core is not sized again. Placed utilization rose from
+       60.6% to 61.9% in run 14, somewhat more than the one point expected, because every cluster holds all twelve
+       kinds and its ties (267 um2 on average).
+     - The outline goals (``core_area_um2``, ``die_area_um2``) and the ``[frozen]`` outline of ``pdet_eco1``.
 
 Hold buffers are 0.64% of the cell area in run 13 (``scripts/hold_share.tcl``), against the 8% limit and the 1.1% to
 3.2% first estimated for the SRAM inputs. Idle power, first estimated at about 18% of full load from the flops of

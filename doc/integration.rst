@@ -142,7 +142,8 @@ them.
 The east side has 18 outputs and only one IOVDD and one IOVSS pad. The signal pads are 3.3 V CMOS.
 
 Full load is search on both branches while a packet replays at the full output rate (the bench's ``workload`` run).
-Idle is the receiver off, with ``adc_clk`` stopped and ``core_clk`` running (the bench's ``idle`` run).
+Idle is the receiver off, with ``adc_clk`` stopped and ``core_clk`` running (the bench's ``idle`` run). The figures
+are those of release 1.1 (run 14), whose clocked spare flops add about 1.3 mW of clock power to release 1.0's 50.2 mW.
 
 .. list-table::
    :header-rows: 1
@@ -152,37 +153,37 @@ Idle is the receiver off, with ``adc_clk`` stopped and ``core_clk`` running (the
      - Power
      - Run and check
    * - full load, whole chip
-     - 50.2 mW
-     - run 13, sign-off ``power``
+     - 52.0 mW
+     - run 14, sign-off ``power``
    * - of which the clock network
-     - 18.4 mW
-     - run 13, sign-off ``power``
+     - 19.7 mW
+     - run 14, sign-off ``power``
    * - of which sequential cells
-     - 16.5 mW
-     - run 13, sign-off ``power``
+     - 16.9 mW
+     - run 14, sign-off ``power``
    * - of which combinational logic
-     - 7.4 mW
-     - run 13, sign-off ``power``
+     - 7.5 mW
+     - run 14, sign-off ``power``
    * - of which the seven SRAMs
      - 6.5 mW
-     - run 13, sign-off ``power``
+     - run 14, sign-off ``power``
    * - of which the pads
      - 1.4 mW
-     - run 13, sign-off ``power``
+     - run 14, sign-off ``power``
    * - full load, standard cells
-     - 37.167 mW
-     - run 13, ``make idle-power``
+     - 38.835 mW
+     - run 14, ``make idle-power``
    * - idle, standard cells
-     - 2.169 mW (5.8%)
-     - run 13, ``make idle-power``
+     - 2.272 mW (5.9%)
+     - run 14, ``make idle-power``
 
 All power figures are estimates. They rest on the typical corner (1.20 V, 25 C) and on activity from the bench
 without cell delays, which leaves glitch power out. The two checks extract the layout and read the activity in their
 own ways, so compare each idle figure only with the full-load figure of the same check. SRAM and pad power in idle was
 not measured. ``make idle-power`` also reports the ratio at the slow and fast corners, for information: 5.9% at the
-slow corner (1.749 of 29.824 mW) and 5.9% at the fast corner (2.719 of 46.401 mW).
+slow corner (1.831 of 31.123 mW) and 5.9% at the fast corner (2.846 of 48.506 mW).
 
-The static IR drop at full load, from the pads, was measured by the sign-off ``ir`` check on run 13.
+The static IR drop at full load, from the pads, was measured by the sign-off ``ir`` check on run 14.
 
 .. list-table::
    :header-rows: 1
@@ -192,10 +193,10 @@ The static IR drop at full load, from the pads, was measured by the sign-off ``i
      - Drop at full load
      - Limit
    * - VDD
-     - 0.29% (3.49 mV)
+     - 0.30% (3.59 mV)
      - 1.6%
    * - VSS
-     - 0.32% (3.84 mV)
+     - 0.33% (3.93 mV)
      - 1.6%
 
 The limit is the specification's 2% at 1.25 times full load (:doc:`spec`, Power). The analysis treats the pads as

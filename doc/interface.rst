@@ -372,7 +372,30 @@ captures 0101 in Capture-IR. TDI is sampled on the rising edge of TCK and TDO ch
      - 1
      - Every code not listed above also selects the bypass register.
 
-The IDCODE is 0x15044001: version 1, part number 0x5044 and manufacturer field 0x000, which is not an assigned code.
+The IDCODE holds the version in bits 31 to 28, the part number 0x5044 in bits 27 to 12 and the manufacturer field
+0x000, which is not an assigned code, in bits 11 to 1. Bit 0 is 1. The version changes with each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Release
+     - Version
+     - IDCODE
+     - Source of the version bits
+   * - 1.0
+     - 1 (0001)
+     - 0x15044001
+     - fixed in the logic of the TAP
+   * - 1.1
+     - 2 (0010)
+     - 0x25044001
+     - a tie-high and a tie-low cell side by side per bit, the bit on the one that gives its value, so that one
+       metal change flips it
+
+To tell the releases apart, read IDCODE (instruction 0001, 32 bits, selected after Test-Logic-Reset) and compare bits
+31 to 28. The other 28 bits are the same in every release.
+
 The pass bits of BIST_STATUS are, from bit 1 up, ``u_hist_a``, ``u_hist_b``, ``u_coef``, ``u_pkt_a0``,
 ``u_pkt_a1``, ``u_pkt_b0`` and ``u_pkt_b1``. A pass bit reads 1 only when done is 1 and its macro showed no
 mismatch. The bypass and status registers capture 0 in Capture-DR except where stated.

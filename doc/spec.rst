@@ -19,6 +19,11 @@ entered in :doc:`design_review`. The outline is fixed with it: a square core of 
 its area taken by the synthesized cells with scan flops and the seven SRAMs in run 9) and a die of 2241 um by
 2241 um set by the pad ring, 5,022,081 um2.
 
+Release 1.1 is made as an ECO, ``eco1``, on the final database of release 1.0. It adds the revision code and the
+spare cells described under Floorplan. Its one RTL change, the revision code, is a patch in ``eco/eco1/`` that
+``make eco1-src`` applies to a copy, so the frozen sources stay as they are. The releases and their commits are listed
+in :doc:`releases`.
+
 Sample flow
 -----------
 
@@ -900,6 +905,134 @@ beside the macros and lanes that they serve. Each macro's BIST comparator sits i
 its wrapper beside its ``A_DOUT`` registers, and the registers of the coefficient chains lie along the way from
 ``u_coef`` to the branch A row. Signals route on Metal1 to Metal5.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the core carries clusters of spare cells, so that a later revision can change the logic in metal
+alone. A fix of that kind is usually tens of gates, such as a comparator, an arc of a state machine or an enable.
+Every cluster holds one cell of each kind below and one more, of the logic kind (NAND, NOR, inverter, AOI, OAI,
+XOR or XNOR, multiplexer, flop) that has the largest share among the cells within the cluster's reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cell
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - basic gates
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - AND-OR-invert and OR-AND-invert
+   * - ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``
+     - comparison and selection
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - buffers in two drives
+   * - ``sg13g2_dlygate4sd3_1``
+     - hold delay, because a metal-only change cannot add a hold buffer
+   * - ``sg13g2_sdfrbpq_1``
+     - the scan flop with reset that the design uses
+   * - ``sg13g2_slgcp_1``
+     - clock gate with test enable
+
+The clusters are placed so that every standard cell lies within 120 um (Manhattan) of one. The sites start as a
+lattice of diamonds of that reach, 240 um apart along a row of sites, with rows 120 um apart and every other row
+offset by 120 um. Sites inside a macro halo are dropped. A greedy cover on 10 um bins, with candidate sites on a 20 um
+grid, then adds sites until every cell is within reach. The cover counts a bin as reached by its center, so a cell in
+the far corner of a bin can lie up to 10 um beyond 120 um. The control units (capture, SPI and registers, metric with
+diversity and BIST, replay) get more clusters from a second greedy cover at 90 um, in which a new site must reach at
+least 300 of their cells that are not yet within 90 um. No cluster lies in a macro halo or outside the core rows.
+
+A reach of 100 um would cost too much. With 12 or 13 cells a cluster, it needs 109 clusters on this floorplan for the
+first cover, about 1,400 cells (2.9%) and about 1.6 points of utilization, because the 130 um west strip, the channels
+between the SRAMs and the register strips are narrow. At 120 um, spares of about 2% of the cells serve a fix of tens
+of gates with 12 or 13 cells within reach of any point and about 90 of each kind over the die. Utilization rose by
+1.3 points in run 14 (60.6% to 61.9%), a little more than the one point planned, since a cluster with its ties came
+to 267 um2 rather than 230.
+
+Every input of a spare cell is on a tie cell, and no tie drives more than 8 loads (the Liberty fanout limit), so a
+cluster has several ties. ``RESET_B`` of the spare flops is on a tie-high, so the flop is out of reset and reloads its
+tied 0, and every other input is on a tie-low. The outputs are unconnected. The spares, their ties and the tie nets
+are marked ``dont_touch``. The instances are named ``spare_cNN_<cell>_K``, with the cell's name without ``sg13g2_``, and
+the ties ``spare_cNN_tielo_K`` and ``spare_cNN_tiehi_K`` on nets ``<tie>_net``, where NN numbers the cluster from 01.
+
+The spare flops and clock gates are clocked now, so that a later change does not have to find room on a full leaf.
+Each ``CLK`` goes on the nearest leaf of the ``core_clk`` tree within 60 um that has room (at most 8 loads). Where there
+is none, the cluster gets a new leaf buffer (``sg13g2_buf_16``, ``spare_cNN_clock``) driven from the net that drives
+the nearest leaf buffers, so the spares are sinks at the depth of their neighbours. Only leaves of flops whose mean
+clock arrival lies between 5% and 95% of the tree's spread are used, since the leaf of a root clock gate lies near the
+root and would clock a spare flop about 1.1 ns early. Each tree net takes one cluster at most, and no connection
+crosses a macro, because the Metal5 straps over an SRAM leave no way across. The spare gate's test enable (``SCE``) is
+on the nearest net of the ``scan_en`` buffer tree with room within 60 um, and ``GATE`` is tied low, so a flop that a
+later change moves behind the gate still shifts in scan mode. Where no such net lies within 60 um, ``SCE`` stays on a
+tie-low and the cluster report names the nearest net for the later change, because a longer branch broke the antenna
+rule at a buffer of that tree. The spare flops are not stitched, because the chains of release 1.0 are
+frozen. Their ``SCE`` and ``SCD`` are tied low, and :doc:`test` lists them among the untested cells.
+
+New cells go only where fillers stand. Each one takes the run of abutting fillers nearest its target, the fillers it
+covers are removed, and the rest of a partly covered filler is filled again with new fillers. No cell of release 1.0
+moves. ``build/pdet_eco1/reports/displaced_fillers.txt`` lists the removed fillers. The sign-off's ``[frozen]``
+comparison leaves filler cells out (it counts no cell removed), so its table needs no ``except`` entry for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Figure
+     - Plan
+     - Run 14
+   * - kinds per cluster
+     - 12, and one chosen per cluster
+     - 12, and as the chosen cell a NAND2 in 61 clusters, a flop in 15, a NOR2 in 6 and another kind in a few
+   * - cells per cluster
+     - 12 or 13
+     - 12 or 13
+   * - clusters
+     - a 120 um cover, more over the control units
+     - 89, of which 79 for the 120 um cover and 10 over the control units
+   * - spare cells
+     - about 2% of the standard cells
+     - 1,154, 2.40% of 48,060 standard cells (fillers, ties and antenna diodes not counted)
+   * - tie cells
+     - several per cluster, at most 8 loads each
+     - 441 (352 tie-low, 89 tie-high)
+   * - reach to the nearest cluster
+     - 120 um
+     - median 71 um, largest 129 um, 99.92% of the cells within 120 um
+   * - area per cluster with its ties
+     - about 230 um2
+     - 267 um2 on average, 23,729 um2 in all (1.13% of the core)
+   * - clock leaf buffers for spares
+     - where no leaf with room lies within 60 um
+     - 70 ``sg13g2_buf_16``
+   * - spare gates' test enables on a tie
+     - where no scan enable net lies within 60 um
+     - 10 of 89
+   * - fillers
+     - \-
+     - 3,796 displaced, 2,127 added
+
+Run 14 is the release run of release 1.1 (``runs/release_1_1.rst``). The report
+``build/pdet_eco1/reports/spares.txt`` lists every cluster with its site, unit, cell count, distance to its clock
+leaf and scan enable net.
+
+Revision code
+~~~~~~~~~~~~~
+
+The four version bits of IDCODE (bits 31 to 28) come from ``u_core.u_tap.u_rev`` (module ``rev_code``). Each bit has
+one ``sg13g2_tiehi`` (``u_verN_hi``) and one ``sg13g2_tielo`` (``u_verN_lo``) placed side by side, and the bit's net
+is on the cell that gives its value. A later revision flips a bit by moving one Metal1 or via connection from one
+cell of the pair to the other. Release 1.0 has version 1, fixed in logic. Release 1.1 has version 2 (0010), with bit 1
+on ``u_ver1_hi`` and bits 0, 2 and 3 on the tie-low cells. :doc:`interface` gives the full code of each release.
+
+The ECO places the pairs itself, after the tie repair of the base flow, which would give every load its own tie and
+break the pairs. The next state of ``u_core.u_tap.dr_shift`` bits 28 and 29 changes with the version, and bits 30 and
+31 now read their ties, so all four registers get their fan-in cones copied from the new synthesized netlist. Each
+input of a copied cone is then moved to the nearest buffered copy of its net, because the synthesized netlist names
+only the net at its source (``rst_n`` at its pad, 1.6 mm away, cost 0.34 ns on the reset recovery path of the TAP).
+The old gates stay in place without load, because no cell of release 1.0 may be removed, and their output nets are
+taken off. Coverage cannot exclude module ``rev_code``, whose outputs never toggle, because it counts no point there
+(an exclusion that matches nothing fails), so the exclusion is written in ``signoff/pdet_eco1.toml`` as a comment.
+
 Pad ring
 --------
 
@@ -1118,6 +1251,8 @@ Lockup latches (``sg13g2_dllrq_1``) add no shift cycle, because each one passes 
 same cycle. They sit wherever a chain passes between the ``adc_clk`` branch, the five gated branches and the free
 branch. Run 9 has six: two in chain 0 and one each in chains 1, 2, 4 and 7. No chain ends on the first stage of a
 synchronizer.
+
+The spare flops of release 1.1 are not in the chains (see Spare cells).
 
 Resets
 ------

@@ -36,7 +36,8 @@ strobe it between then and the next rising edge. Every sequence below starts and
      - 1, 0, 0, then n - 1 zeros and a 1 while shifting, then 1, 0
      - TDO returns the captured register, bit 0 first.
 
-A read of IDCODE (instruction 0001, 32 bits) is a quick check of the TAP connection.
+A read of IDCODE (instruction 0001, 32 bits) is a quick check of the TAP connection, and its bits 31 to 28 tell you
+which release you test. Release 1.0 reads 0x15044001 and release 1.1 reads 0x25044001.
 
 Pads in test mode
 -----------------
@@ -206,6 +207,47 @@ reference, because a new placement reorders the chains.
 
 Instance names are under ``u_core`` and end in ``_reg`` in the netlist.
 
+Spare cells
+-----------
+
+Release 1.1 adds clusters of spare cells for later metal-only changes (:doc:`spec`, Spare cells). Their outputs are
+unconnected, so no pattern can observe them. The spare flops are not in the chains, because the
+chains of release 1.0 are frozen, and their ``SCE`` and ``SCD`` pins are tied low. Leave the cells below out of the
+fault list, or count them as untested, when you compute coverage. ``NN`` is the cluster number and ``K`` counts the
+cells of one kind in a cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Cells
+     - Instance names
+     - Count (run 14)
+   * - spare flops, ``sg13g2_sdfrbpq_1``
+     - ``spare_cNN_sdfrbpq_1_K``
+     - 104
+   * - spare clock gates, ``sg13g2_slgcp_1``
+     - ``spare_cNN_slgcp_1_K``
+     - 89
+   * - spare combinational cells
+     - every other ``spare_cNN_<cell>_K``
+     - 961
+   * - clock leaf buffers that drive only spares, ``sg13g2_buf_16``
+     - ``spare_cNN_clock``
+     - 70
+
+The counts come from run 14, the release run of release 1.1. The flow writes the counts of the run you test to
+``build/pdet_eco1/reports/spares.txt``, one ``added`` line per cell type, where ``sg13g2_buf_16`` counts the clock
+leaf buffers. The two antenna diodes of the change (``eco1_diode_1`` and ``eco1_diode_2``) and the four gates that
+the change left without load (``u_core.u_tap._165_``, ``_183_``, ``_185_`` and ``_193_``, whose outputs are open) are
+untested as well. The spare flops sit on
+leaves of the ``core_clk`` tree with their reset off, so in every mode they load the 0 on their tied data input. The
+tie cells of the spares (``spare_cNN_tielo_K`` and ``spare_cNN_tiehi_K``) hold constants and are not test targets.
+
+The revision code has eight tie cells, one tie-high and one tie-low for each of the four version bits. The IDCODE
+read tests the four that drive a version bit. The other cell of each pair drives nothing until a later revision
+moves the bit onto it.
+
 Memory BIST
 -----------
 
@@ -341,6 +383,10 @@ failure.
        of ``u_pkt_b1`` is tied low at its pin register, and only the ``u_pkt_b1`` pass bit may read 0. The TAP's
        test mode register loses its reset, and the netlist run must fail while the RTL run passes.
 
+For release 1.1 both acceptance simulations read IDCODE and require the code of that release. The test patch
+(``eco/eco1/test.patch``) changes the code that the scan shift expects and adds the read to the BIST simulation.
+``make eco1-src`` applies it, with the RTL patch, to a copy of the sources in ``build/pdet_eco1/src``.
+
 The standard cells are simulated with models that Yosys writes from the kit's Liberty. The kit's Verilog models
 change a flop's output in the same time step as its clock edge, so in a run without delays a bit that crosses from
 the free branch to a gated branch, which is one or two gates later, depends on the simulator's event order. The
@@ -351,8 +397,12 @@ unknown, and the pads the kit's I/O models.
 Results
 ~~~~~~~
 
-The table gives the runs on the final netlist of run 13, the release run (``make sims`` and ``make sims-fault``, as
-``make signoff`` ran them).
+The table gives the runs on the final netlist of run 13, the release run of release 1.0 (``make sims`` and ``make
+sims-fault``, as ``make signoff`` ran them). Run 14 ran the same simulations, with the testbenches of
+``eco/eco1/test.patch``, on the final netlist of release 1.1 (``make own-checks-eco1``). Both read IDCODE 0x25044001,
+and the results equal those below: the same chains and bit counts, the same BIST status words and done times, the same
+counters, and the same failures of the fault cases (chain 3 losing 575 bits, seven chains losing 271 to 305 bits,
+``u_pkt_b1`` alone failing), in 45, 97, 88, 4 and 68 s for the five passing runs.
 
 .. list-table::
    :header-rows: 1

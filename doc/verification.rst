@@ -36,6 +36,17 @@ as an extra bench for coverage and mutants (``--only bench,coverage,mutants``), 
      - 26 of 30 over all modules, 14 of 20 in control logic
      - passes, 30 of 30 and 19 of 20 with the white-box build, 27 of 30 and 19 of 20 without it
 
+Release 1.1
+-----------
+
+Release 1.1 is judged on the patched sources of ``eco/eco1/`` (``make eco1-src``), whose bench expects IDCODE
+0x25044001. In run 14, ``signoff run signoff/pdet_eco1.toml`` passed the bench (12 of 12 and the white-box build),
+coverage (98.8% of lines and 98.2% of branches), mutants (30 of 30 and 19 of 20, the same survivor), ``gatesim``,
+``equiv`` and ``rtl`` against the patched RTL. The module ``rev_code`` holds only tie cells, so its outputs never
+toggle. The coverage check counts no point in it, and an exclusion that matches nothing fails, so the exclusion is
+written as a comment in ``signoff/pdet_eco1.toml``. Both netlist acceptance simulations read IDCODE 0x25044001 from
+the final netlist of release 1.1. CI runs the design and bench checks of ``pdet_eco1``.
+
 Surviving mutants
 -----------------
 

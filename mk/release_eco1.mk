@@ -26,7 +26,7 @@ $(call eco1_key,finish,flow/setup.tcl flow/libraries.tcl flow/eco1/finish.tcl sc
 # rules name the same files
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO1)))
 
-.PHONY: eco1 eco1-src
+.PHONY: eco1 eco1-src spare-map
 
 eco1: $(ECO1)/6_final.gds
 eco1-src: $(ECO1)/src/design.json
@@ -100,5 +100,9 @@ $(ECO1)/6_final.gds: $(ECO1)/7_4_timing.done $(ECO1)/eco1_finish.key
 		klayout -n sg13g2 -zz -r scripts/fill_frontend.py -rd input=$(ECO1)/6_final.gds -rd output=$(ECO1)/6_final.gds \
 		> $(ECO1_LOGS)/7_5_fill.log 2>&1
 	@grep -E "^fill_frontend:" $(ECO1_LOGS)/7_5_fill.log
+
+# Picture of the spare clusters for the run record
+spare-map: $(ECO1)/6_final.gds
+	$$PYTHON_EXE scripts/spare_map.py $(ECO1)/6_final.def $(ECO1)/reports/spares.txt runs/pdet_eco1_spares.png
 
 endif

@@ -156,9 +156,20 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - 0
      - 763,407 cells
      - :doc:`closure_pass`
+   * - 14
+     - ffcdab9 with ``eco/eco1`` (release 1.1), clean clone
+     - ECO ``eco1`` on run 14's build of release 1.0, GDS, full sign-off of both: OPEN on the bond pads alone;
+       release run of 1.1
+     - +0.013 with the fill grounded in the ECO's timing stage, +0.141 signed off
+     - 0.00
+     - +0.010
+     - 0
+     - 0
+     - 790,701 cells
+     - :doc:`release_1_1`
 
 Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode. The slack
-of runs 8 to 13 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
+of runs 8 to 14 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
 Runs 11 to 13 give the figure at global route, on the routed extraction before the ECO, and after it.
 
 The placed layout of run 13:
@@ -169,4 +180,9 @@ The placed layout of run 13:
 The routed layout of run 13, with its fill cells and the metal fill of the database (the GDS adds its own fill):
 
 .. image:: pdet_routed.png
+   :width: 400
+
+The spare clusters of release 1.1 (run 14) over its final layout, each with its 120 um reach (``make spare-map``):
+
+.. image:: pdet_eco1_spares.png
    :width: 400

@@ -18,3 +18,22 @@ pdet,setup_slack_ns,0.175937
 pdet,synth_cells,41177
 pdet,timed_endpoints,34254
 pdet,wire_length_um,2.71572e+06
+pdet_eco1,bench_idle_end_ns,1.21741e+06
+pdet_eco1,bench_idle_start_ns,1.06741e+06
+pdet_eco1,bench_load_end_ns,2.49174e+06
+pdet_eco1,bench_load_start_ns,1.52521e+06
+pdet_eco1,bench_search_permille,1000
+pdet_eco1,cell_area_um2,790701
+pdet_eco1,core_area_um2,2.10691e+06
+pdet_eco1,die_area_um2,5.02208e+06
+pdet_eco1,excepted_endpoints,1150
+pdet_eco1,exceptions,31
+pdet_eco1,hold_slack_ns,0.009668
+pdet_eco1,max_delays_ns,148.68
+pdet_eco1,multicycles,14
+pdet_eco1,period_ns,8.68
+pdet_eco1,power_mw,52.036
+pdet_eco1,setup_slack_ns,0.141285
+pdet_eco1,synth_cells,41200
+pdet_eco1,timed_endpoints,34259
+pdet_eco1,wire_length_um,2.74493e+06

@@ -1,0 +1,55 @@
+Releases
+========
+
+A release of ``pdet`` is a commit on main together with the sign-off configuration that judges its layout. The
+repository carries no tags, so each release is named by its commit. Release 1.0 is built by the full flow from the
+frozen RTL. Release 1.1 is the ECO ``eco1`` on the final database of release 1.0, with its own configuration, and a
+chip tells you its release in the version bits of its IDCODE (:doc:`interface`, Test access port).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 15 5 22 18 24
+
+   * - Release
+     - Commit
+     - Configuration
+     - Run
+     - Verdict
+     - Open rows
+     - What changed
+   * - 1.0
+     - 56ab63c
+     - ``signoff/pdet.toml``
+     - 13
+     - SIGNOFF OPEN with 29 checks passing, lock and record among them. Own checks 12 of 12.
+     - ``pdet:routing:top_layer``, a tool row for which ``make check-top-layer`` stands in
+     - First release.
+   * - 1.1
+     - COMMIT11
+     - ``signoff/pdet_eco1.toml``
+     - 14
+     - SIGNOFF OPEN with 29 checks passing, frozen and goals among them (no cell of 1.0 moved, removed or
+       resized). Own checks 12 of 12 on its layout. Release 1.0 judged in the same run: SIGNOFF OPEN, 29 passing.
+     - ``pdet_eco1:routing:top_layer``, the same tool row
+     - Revision code in metal, version 2 in IDCODE. Clusters of spare cells for later metal-only changes. Made as
+       ECO ``eco1`` on the final database of release 1.0, with the RTL and test changes as patches in
+       ``eco/eco1/``.
+
+Run 13 built the layout stages at cdbf3de and ran the sign-off at 1303f4b. Run 14 built release 1.0 at 56ab63c, the
+change at 6cf1cb3 and its timing, finishing, sign-off, views and own checks at 999b930; none of these commits differs
+from the release in an input of a stage (``runs/release_1_1.rst``). The release commit of 1.1 adds the run's records
+and documents to 999b930. The verdict of release 1.0 comes from a
+``make signoff`` in a fresh clone of 56ab63c with the locked limits in place. It took 238 minutes on eight threads,
+30 of them in the idle-power fault case.
+
+To rebuild a release, clone the repository, check out the release's commit and run the sign-off:
+
+.. code-block:: none
+
+   git checkout 56ab63c
+   make signoff THREADS=8
+
+``make signoff`` rebuilds every database of that commit from its sources, the ECOs included, and then runs the
+sign-off and the project's own checks. Release 1.1 builds its layout in ``build/pdet_eco1`` (``make eco1``) from the
+final database of release 1.0 in ``build/pdet``, and applies its patches to a copy of the sources with ``make
+eco1-src``.
