@@ -38,7 +38,7 @@ chip tells you its release in the version bits of its IDCODE (:doc:`interface`, 
 Run 13 built the layout stages at cdbf3de and ran the sign-off at 1303f4b. Run 14 built release 1.0 at 56ab63c, the
 change at 6cf1cb3 and its timing, finishing, sign-off, views and own checks at 999b930; none of these commits differs
 from the release in an input of a stage (``runs/release_1_1.rst``). The release commit of 1.1, 96273b8, adds the run's records
-and documents to 999b930, and the commit after it only names 96273b8 in this table. The verdict of release 1.0 comes from a
+and documents to 999b930, and the commits after it change documents only. The verdict of release 1.0 comes from a
 ``make signoff`` in a fresh clone of 56ab63c with the locked limits in place. It took 238 minutes on eight threads,
 30 of them in the idle-power fault case.
 
