@@ -61,7 +61,7 @@ Run 14
 Run 14 ran in a fresh clone with an empty build folder at eight threads. ``make finish`` built release 1.0 first, at
 commit 56ab63c, in 99 minutes; its netlist and DEF came out byte for byte equal to run 13's. The clone was then brought
 to commit 6cf1cb3, whose changes touch no input of a release 1.0 stage, and ``make signoff THREADS=8
-ECO1_SIGNOFF_ARGS=--record`` started. It was stopped once by an operator error (a stop meant for another process)
+ECO1_SIGNOFF_ARGS=--record`` started. It was stopped once by a stop signal meant for another process
 while the change was being extracted, and started again in the same clone, where make went on from the extraction.
 The timing stage then read -0.089 ns on the reset recovery path of the TAP. That figure belonged to its own session,
 not to the layout: the SDC chose its reference register before the extraction was read, from unextracted wires, 0.24
