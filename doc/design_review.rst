@@ -9,7 +9,8 @@ final netlist or the flow run (numbered as in the run table under ``runs/``) tha
 the plan itself, and R11 to R15 while the specification was written. R16 to R20 came later, from the testbench, the
 kit's rule deck and placement, and each of them changed the design. E1 to E5 come from the review of the release 1.1
 plan, which adds the revision code in metal and the spare cells as an ECO on the final database of release 1.0
-(:doc:`releases`).
+(:doc:`releases`). D1 came from a reading of the RTL against the specification after release 1.1, and it changed the
+documents only.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +251,17 @@ plan, which adds the revision code in metal and the spare cells as an ECO on the
        60.6% to 61.9% in run 14, somewhat more than the one point expected, because every cluster holds all twelve
        kinds and its ties (267 um2 on average).
      - The outline goals (``core_area_um2``, ``die_area_um2``) and the ``[frozen]`` outline of ``pdet_eco1``.
+   * - D1
+     - The specification (Resets, Each reset alone) held a coefficient write during the receiver reset or BIST
+       pending until release, with ``COEF_BUSY`` at 1. The RTL writes it at once, since the coefficient port and
+       ``u_coef`` are on the chip reset alone, and holds it only while the march owns the SRAM ports. Loaded with
+       ``CTRL`` = 0x0002, a word reached ``u_coef`` two core cycles after its fourth ``COEF_DATA`` word, and
+       ``STATUS`` read 0x0008 where the row gave 0x0018. No bench run loaded a coefficient during either reset.
+     - documentation, no change of silicon
+     - The specification row and the coefficient rows of :doc:`interface` (Requests that meet, Test access port)
+       say what the RTL does in each case. Releases 1.0 and 1.1 are unchanged.
+     - regs and bist (``tb/README.rst``, Coefficient words), which pass on the RTL of releases 1.0 and 1.1.
+       ``make bench-coef-fault``, in which both fail on a copy of the RTL whose write waits for the release.
 
 Hold buffers are 0.64% of the cell area in run 13 (``scripts/hold_share.tcl``), against the 8% limit and the 1.1% to
 3.2% first estimated for the SRAM inputs. Idle power, first estimated at about 18% of full load from the flops of

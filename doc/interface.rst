@@ -177,8 +177,8 @@ clears the receiver's state but leaves the register file as it is.
      - Sticky event flags, cleared by writing 1. [0] ``COMMIT``: a branch decision was committed. [1]
        ``PKT_DONE``: a packet ended at its length. [2] ``PKT_STOPPED``: a packet ended by ``CMD.STOP``. [3]
        ``PKT_TRUNC``: a packet ended because the ADC stream stopped or the receiver was reset. [4] ``COEF_DROP``:
-       a coefficient write was dropped because search was enabled. [5] ``SKIP``: a sweep was skipped. [6]
-       ``STREAM_STOP``: the ADC stream stopped.
+       a coefficient write was dropped because search was enabled or a word was still pending. [5] ``SKIP``: a
+       sweep was skipped. [6] ``STREAM_STOP``: the ADC stream stopped.
    * - 0x06
      - ``IRQ_MASK``
      - RW
@@ -401,7 +401,9 @@ The pass bits of BIST_STATUS are, from bit 1 up, ``u_hist_a``, ``u_hist_b``, ``u
 mismatch. The bypass and status registers capture 0 in Capture-DR except where stated.
 
 The march writes every word of every SRAM, so the coefficients are lost after BIST, and you must load them again
-before search. The chip reset and the receiver reset keep them.
+before search. The chip reset and the receiver reset keep them. You can load them in BIST mode once done reads 1, or
+after BIST mode ends. A word loaded while the march runs waits for its end and is then written, and a second word in
+that time is dropped (see Requests that meet).
 
 After ``tap_trst_n`` or ``rst_n`` rises, the TAP leaves its reset on the second rising TCK edge, so keep TMS high
 for the first two TCK cycles.
@@ -420,12 +422,34 @@ Requests that meet
    * - Case
      - Outcome
    * - Coefficient write while ``SEARCH_EN`` is 1
-     - The word is dropped, ``COEF_DROP`` is set and ``COEF_ADDR`` still increments.
+     - The word is dropped, ``COEF_DROP`` is set and ``COEF_ADDR`` still increments. This holds during the
+       receiver reset and in BIST mode as well, because neither clears ``SEARCH_EN``.
    * - Coefficient write with ``SEARCH_EN`` just cleared and a sweep still running
      - The write waits for the sweep to end. ``STATUS.COEF_BUSY`` is 1 meanwhile.
+   * - Coefficient write during the receiver reset
+     - The word is written at once, two core cycles after the fourth ``COEF_DATA`` word, as in normal operation.
+       ``STATUS.COEF_BUSY`` is back at 0 before the next SPI frame can read it, and ``COEF_DROP`` stays 0. The
+       write does not wait for the release.
+   * - Coefficient write in the first core cycle after the receiver reset ends
+     - The word is written at once, as during the reset. No sweep can run yet, because the reset emptied the
+       sample queue.
+   * - Coefficient write in BIST mode before the march starts
+     - The word is written at once, as during the receiver reset, and the march then overwrites it.
+   * - Coefficient write while the march runs
+     - The march takes the SRAM ports on the third core edge after the Update-DR that starts it. From then on the
+       word is held, with ``STATUS.COEF_BUSY`` at 1, until the march hands the ports back. That happens when the
+       march is done, or when a TAP reset or an instruction other than ``BIST_CTRL`` and ``BIST_STATUS`` abandons
+       it. The word is written two core cycles later, so it is kept after BIST. ``COEF_DROP`` stays 0.
+   * - Coefficient write whose fourth word falls on the second core edge after that Update-DR
+     - The write goes out in the cycle in which the march takes the ports, so the word is lost, with
+       ``STATUS.COEF_BUSY`` back at 0 and no ``COEF_DROP``. A word one edge earlier is written and a word one edge
+       later is held. The march overwrites the coefficients anyway, so this matters only when it is abandoned.
+   * - Coefficient write in BIST mode after the march has ended
+     - The word is written at once, as during the receiver reset.
    * - A fourth ``COEF_DATA`` word while the previous word is still pending
-     - The new word is dropped and ``COEF_DROP`` is set. At 10 MHz this cannot happen, since a word takes 6.4 us
-       and a pending write waits for one sweep at most.
+     - The new word is dropped, ``COEF_DROP`` is set and ``COEF_ADDR`` still increments. The pending word is
+       written as above. Outside a march this cannot happen at 10 MHz, since a word takes 6.4 us and a pending
+       write waits for one sweep at most. During the 89 us march every word after the first is dropped.
    * - Status counter read while it counts
      - The low half is captured at the command byte's last rising edge, and the high half at the same edge into the
        shadow. An event in that cycle is counted in the captured value or in the next read, never lost.
@@ -444,7 +468,9 @@ Requests that meet
      - Ignored, ``spi_miso`` is high impedance. The slave accepts the first frame that starts after it has seen
        ``spi_cs_n`` high out of reset.
    * - SPI frame during a TAP reset, a receiver reset or BIST
-     - Served normally. Receiver results read as they were left.
+     - Served normally. Receiver results read as they were left. ``STATUS.STREAM_STOPPED`` reads 1 during the
+       receiver reset even while frames arrive, because the reset holds the stream timeout at its reset value, and
+       falls with the first frame after the release.
    * - BIST start during functional traffic
      - BIST mode holds the receiver in reset for as long as it lasts. A replay ends as for ``CMD.STOP`` but with
        ``PKT_TRUNC``. After BIST the fill counts restart, so nothing stored before BIST is searched or replayed.

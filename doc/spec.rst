@@ -1306,7 +1306,8 @@ reset has been released meanwhile. The flag synchronizer of capture and the regi
 are on the chip reset alone, so the receiver reset neither loses nor invents a frame handshake. A frame whose transfer
 completes during the receiver reset is dropped.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The coefficient port and ``u_coef`` are on the chip
+reset alone, so you can load the coefficients while you hold the receiver in reset.
 
 .. list-table::
    :header-rows: 1
@@ -1326,7 +1327,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - served
    * - coefficient write
      - lost with its frame
-     - held pending, with ``STATUS.COEF_BUSY`` at 1, and written after release
+     - written at once, or dropped with ``COEF_DROP`` while ``SEARCH_EN`` is 1. While the march runs, held with
+       ``STATUS.COEF_BUSY`` at 1 and written when it ends.
    * - TAP
      - held in Test-Logic-Reset
      - served

@@ -45,7 +45,36 @@ coverage (98.8% of lines and 98.2% of branches), mutants (30 of 30 and 19 of 20,
 ``equiv`` and ``rtl`` against the patched RTL. The module ``rev_code`` holds only tie cells, so its outputs never
 toggle. The coverage check counts no point in it, and an exclusion that matches nothing fails, so the exclusion is
 written as a comment in ``signoff/pdet_eco1.toml``. Both netlist acceptance simulations read IDCODE 0x25044001 from
-the final netlist of release 1.1. CI runs the design and bench checks of ``pdet_eco1``.
+the final netlist of release 1.1. CI runs the design, bench, coverage and mutant checks of ``pdet_eco1``.
+
+Coefficient writes during resets
+--------------------------------
+
+A coefficient word is written at once during the receiver reset and in BIST mode, and waits only while the march
+owns the SRAM ports (:doc:`interface`, Requests that meet). The ``regs`` run writes words with the receiver held in
+reset (search off, and search on, where the word is dropped), and in each of eight core cycles around the end of a
+receiver reset. The ``bist`` run writes a word held by a march that a TAP reset abandons, a word in BIST mode
+before the march, a word held by the march and a second one dropped, and words after the march with BIST mode
+still on. After each word the runs read ``STATUS``, ``COEF_DROP`` and ``COEF_ADDR``, and a later search must
+commit at the preamble's index with the reference's peak, start and weights, computed from the words that the
+chip should hold (``tb/README.rst``, Coefficient words).
+
+``make bench-coef-fault`` builds the black-box bench with Verilator twice: on the RTL, and on a copy in which
+``write_go`` in ``rtl/corr_seq.v`` is also gated by ``rx_rst_n``, as the old specification row described. It
+passes only if ``regs`` and ``bist`` pass on the RTL and each fails on the copy in a coefficient word's ``STATUS``
+check. On the commit that added it, the target passed in 134 s. The ``regs`` run failed on the copy with two
+errors, the first "coefficient word during the receiver reset: STATUS (0x04): expected 0x0008, read 0x0018", and
+the ``bist`` run with eleven, the first "coefficient word in BIST mode before the march: STATUS (0x04): expected
+0x000c, read 0x001c".
+
+On the same commit, ``signoff run --only bench,coverage,mutants`` gave the same figures for ``signoff/pdet.toml``
+and ``signoff/pdet_eco1.toml`` as before the change: bench 12 of 12, lines 98.8% and branches 98.2%, mutants 30 of
+30 and 19 of 20 with the same survivor. ``--only gatesim`` on the synthesized and final netlists of run 14's build
+passed 24 of 24 for release 1.0 (679 s) and 24 of 24 for release 1.1 (686 s).
+
+The same runs found a fault of the bench itself. After BIST mode with the ADC stopped, the bench's reference did not
+restart the sample index, so its peak and start predictions for the search after an abandoned march were 346 samples
+off. No check read them until the ``bist`` run compared that commit's registers. The reference now restarts there.
 
 Surviving mutants
 -----------------
@@ -86,9 +115,17 @@ Each mutant below survived the black-box bench, which cannot reach any of them f
 Known weaknesses
 ----------------
 
-* The interface does not say what a packet sends when the ADC stops after its ``out_clk`` has started but before
-  the first falling edge. The RTL then makes two ``out_clk`` cycles without a word and sets ``PKT_TRUNC``, and the
-  ``fast_adc`` run accepts that.
+* A packet that the ADC stop ends after its ``out_clk`` has started but before the first falling edge sends no word,
+  as :doc:`interface` (Output bus) says. The ``fast_adc`` run accepts such a packet among its outcomes, with
+  ``PKT_TRUNC``, but does not count the ``out_clk`` cycles that it makes without a word.
+* A coefficient word whose fourth ``COEF_DATA`` word falls on the second core edge after the Update-DR that starts
+  a march is lost without ``COEF_DROP`` (:doc:`interface`, Requests that meet). A simulation of the RTL outside the
+  bench showed it. No bench run places a word in that cycle.
+* No run abandons a march that holds a coefficient word by an instruction (only by the TAP reset), or writes a
+  coefficient word in BIST mode with ``SEARCH_EN`` at 1.
+* The two core cycles from a coefficient word to its SRAM write cannot be seen at the pins. The runs check that
+  ``COEF_BUSY`` reads 0 at the next read, and the step of ``regs`` that lands in the first core cycle after a
+  receiver reset rests on the RTL's timing as simulated, not on a check.
 * The reference model does not simulate an ADC stop in the middle of a stream or the queue of two samples, so
   those runs use the bench's own reference.
 * The SUN-O-QPSK reference is a stand-in: the 32-chip sequence of data symbol 0 of the O-QPSK PHY, since the

@@ -10,7 +10,8 @@ export SIMS SIM_SRC DESIGN_JSON
 SIM_FALLBACK := $(if $(filter $(BASE_BUILD),$(BUILD)),$(SIMS)/pdet_place.v,$(BUILD)/6_final.v)
 SIM_NETLIST := $(or $(NETLIST),$(wildcard $(BUILD)/6_final.v),$(SIM_FALLBACK))
 
-.PHONY: sims sims-fault sim-scan-shift sim-bist sim-reset-x sim-scan-shift-fault sim-bist-fault sim-reset-x-fault
+.PHONY: sims sims-fault sim-scan-shift sim-bist sim-reset-x sim-scan-shift-fault sim-bist-fault sim-reset-x-fault \
+	bench-coef-fault
 
 sims: sim-scan-shift sim-bist sim-reset-x
 
@@ -75,3 +76,7 @@ sim-reset-x-fault: $(SIM_NETLIST)
 	grep -q "^reset_x: FAIL" $(SIMS)/reset_x_reset_fault.log || { \
 		echo "sim-reset-x-fault: FAIL, the netlist run did not report a failure of its own"; exit 1; }; \
 	echo "sim-reset-x-fault: PASS, the reset run caught the unreset test mode"
+
+# Gate the host coefficient write with the receiver reset in a copy of the RTL, which regs and bist must catch
+bench-coef-fault:
+	bash scripts/bench_coef_fault.sh

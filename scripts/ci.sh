@@ -37,7 +37,8 @@ signoff_step() {
 step vectors python3 model/gen_vectors.py --check
 step eco1_sources make eco1-src
 step function signoff_step run signoff/pdet.toml --only "$function_checks" --out build/ci/function -j "$threads"
-step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench --out build/ci/eco1_function -j "$threads"
+step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench,coverage,mutants --out build/ci/eco1_function -j "$threads"
+step bench_coef_fault make bench-coef-fault
 step flow make ci-flow THREADS="$threads"
 step early signoff_step run signoff/pdet.toml --early build/pdet/3_place.odb --out build/ci/early -j "$threads"
 step floorplan make check-floorplan THREADS="$threads"

@@ -47,6 +47,78 @@
       fail($sformatf("%s: read %0d, expected %0d to %0d frames", what, value, loaded_before - ref_origin, upto - ref_origin));
   endtask
 
+  // Triple every byte of a coefficient word, so that losing the word moves the weights by more than one step.
+  function automatic [63:0] boosted(input [63:0] word);
+    for (int b = 0; b < 8; b++) boosted[8 * b +: 8] = 8'(3 * int'($signed(word[8 * b +: 8])));
+  endfunction
+
+  // check the host's view after a coefficient word
+  task automatic expect_coefficient_state(input [15:0] status, input bit dropped, input string what);
+    reg_expect(R_STATUS, status, {what, ": STATUS"});
+    reg_expect_masked(R_IRQ_STATUS, IRQ_COEF_DROP, dropped ? IRQ_COEF_DROP : 16'h0000, {what, ": COEF_DROP"});
+    reg_expect(R_COEF_ADDR, shadow[R_COEF_ADDR], {what, ": COEF_ADDR"});
+    if (dropped) clear_irq(IRQ_COEF_DROP);
+  endtask
+
+  task automatic expect_coefficients_known(input int base, input string what);
+    for (int t = 0; t < 96; t++)
+      if (coef_lost[(base + t) % 256]) begin
+        fail($sformatf("bench: %s uses word %0d, which a march overwrote", what, (base + t) % 256));
+        return;
+      end
+  endtask
+
+  task automatic expect_peak_index(input int frame, input string what);
+    if (pred_count == 0 || pred_peak_n[pred_count - 1] != frame + 95 - ref_origin)
+      fail($sformatf("bench: %s has no predicted peak at index %0d", what, frame + 95 - ref_origin));
+  endtask
+
+  // Load words 6 to 15 of the set at 96 with the ADC stopped: two during RX_RESET, one of them dropped
+  // because SEARCH_EN is set and sent again after the release, and eight as BIST mode ends.
+  task automatic receiver_reset_coefficients();
+    realtime update_t;
+    for (int w = 6; w < 16; w++) coef_load[96 + w] = boosted(coef_load[96 + w]);
+
+    // write during RX_RESET
+    note("coefficient words during the receiver reset");
+    reg_write(R_CTRL, CTRL_RX_RESET);
+    write_coefficients(102, 1);
+    expect_coefficient_state(ST_STREAM_STOPPED, 1'b0, "coefficient word during the receiver reset");
+    reg_write(R_CTRL, CTRL_RX_RESET | CTRL_SEARCH_EN);
+    write_coefficients(103, 1);
+    expect_coefficient_state(ST_STREAM_STOPPED, 1'b1, "coefficient word during the receiver reset with search on");
+    reg_write(R_CTRL, 16'h0000);
+    write_coefficients(103, 1);
+    expect_coefficient_state(ST_STREAM_STOPPED, 1'b0, "dropped coefficient word sent again");
+
+    // The receiver reset ends about seven core cycles after the Update-IR edge that ends BIST mode, and a
+    // word takes effect three or four cycles after its last SCLK edge. Step k = 4 therefore lands the
+    // fourth write in the first core cycle after the release, and the others from four before to three after.
+    note("coefficient words in the eight core cycles around the end of a receiver reset");
+    tap_steps(2, 1'b1);
+    tap_steps(1, 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      tap_instruction(IR_BIST_CTRL);
+      update_t = $realtime + 10000.0;
+      for (int f = 0; f < 4; f++) spi_tx[f] = coef_load[104 + k][16 * f +: 16];
+      fork
+        begin
+          #(update_t - 950.0 - $realtime);
+          tap_instruction(IR_IDCODE);
+        end
+        begin
+          spi_align(71, update_t + (k - 1) * period_ns);
+          spi_frame(1'b0, R_COEF_DATA, 4, -1);
+        end
+      join
+      expect_coefficient_state(ST_STREAM_STOPPED, 1'b0,
+                               $sformatf("coefficient word at step %0d around the end of a receiver reset", k));
+    end
+
+    // The resets cleared the ring pointers, so the next frame has index 0.
+    ref_restart(frames_sent);
+  endtask
+
   task automatic run_regs();
     reg [15:0] value;
     reg [15:0] flags;
@@ -197,9 +269,10 @@
     spi_frame(1'b0, R_COEF_DATA, 24, -1);
     adc_wait_done();
     wait_status(ST_STREAM_STOPPED | ST_COEF_BUSY, ST_STREAM_STOPPED, 20000.0, "STATUS after the ADC stop");
-    for (int w = 6; w < 96; w++)
-      for (int f = 0; f < 4; f++) spi_tx[4 * (w - 6) + f] = coef_load[96 + w][16 * f +: 16];
-    spi_frame(1'b0, R_COEF_DATA, 360, -1);
+    receiver_reset_coefficients();
+    for (int w = 16; w < 96; w++)
+      for (int f = 0; f < 4; f++) spi_tx[4 * (w - 16) + f] = coef_load[96 + w][16 * f +: 16];
+    spi_frame(1'b0, R_COEF_DATA, 320, -1);
     reg_expect(R_COEF_ADDR, 16'd192, "COEF_ADDR after 96 words");
     reg_expect_masked(R_IRQ_STATUS, IRQ_COEF_DROP, 16'h0000, "no COEF_DROP with search off");
 
@@ -443,12 +516,17 @@
     tap_instruction(code);
   endtask
 
+  task automatic start_march();
+    reg [63:0] dout;
+    tap_dr_scan(1, 64'd1, dout);
+    coef_march_start();
+  endtask
+
   task automatic run_bist();
     reg [15:0] peak;
     reg [15:0] info;
     reg [15:0] weight_a;
     int        predicted;
-    reg [63:0] dout;
     reg [7:0]  status;
     reg [15:0] flags;
     realtime   begun;
@@ -464,10 +542,11 @@
     note("BIST with adc_clk held low");
     tap_instruction(IR_BIST_CTRL);
     wait_status(ST_BIST_MODE, ST_BIST_MODE, 5000.0, "BIST mode under BIST_CTRL");
-    tap_dr_scan(1, 64'd1, dout);
+    start_march();
     begun = $realtime;
     tap_instruction(IR_BIST_STATUS);
     wait_bist_done(4.0e6, status);
+    coef_march_end();
     note($sformatf("BIST_STATUS 0x%02h within %0.0f us", status, ($realtime - begun) / 1000.0));
     expect_bist_pass(status, "BIST with adc_clk low");
     reg_expect_masked(R_STATUS, ST_BIST_MODE, ST_BIST_MODE, "STATUS.BIST_MODE under BIST_STATUS");
@@ -496,15 +575,21 @@
     end
     reg_write(R_CTRL, 16'h0000);
 
-    // abandon a march
-    note("TAP reset during the march");
+    // abandon a march that holds a word
+    note("TAP reset during the march, with a coefficient word held");
     tap_instruction(IR_BIST_CTRL);
-    tap_dr_scan(1, 64'd1, dout);
-    #5000.0;
+    start_march();
+    coef_load[95] = boosted(coef_load[95]);
+    write_coefficients(95, 1);
+    expect_coefficient_state(ST_BIST_MODE | ST_STREAM_STOPPED | ST_COEF_BUSY, 1'b0,
+                             "coefficient word held by the march");
     pulse_resets(TRST_MIN_NS, 1'b0, 1'b1);
     tap_steps(2, 1'b1);
     tap_steps(1, 1'b0);
     wait_status(ST_BIST_MODE, 16'h0000, 3000.0, "BIST mode after tap_trst_n");
+    coef_march_end();
+    ref_restart(frames_sent);
+    expect_coefficient_state(ST_STREAM_STOPPED, 1'b0, "coefficient word after the abandoned march");
     tap_instruction(IR_BIST_STATUS);
     bist_status(status);
     check_eq("BIST_STATUS after the abandoned march", status, 8'h00);
@@ -517,19 +602,48 @@
     note("BIST started during a replay");
     reg_write(R_CMD, CMD_CLR_COUNTERS);
     ref_clear_counts();
-    setup_synthetic(0, 0, 95, 600);
+    note("loading coefficient words 0 to 94 beside the word kept from the abandoned march");
+    write_coefficients(0, 95);
+    expect_coefficients_known(0, "search after the abandoned march");
+    compare_from_now();
     reg_write(R_CTRL, CTRL_SEARCH_EN);
     syn_noise = 4;
     first = frames_sent;
     add_burst(first + 120, 0, 80, 40, 40, 1);
     adc_stream(5000);
     wait_packets(packet_base + 1, 400000.0);
+    expect_peak_index(first + 120, "search after the abandoned march");
+    expect_commit_registers(pred_count - 1, "commit after the abandoned march");
     wait_words(out_count + 60, 100000.0);
     tap_instruction_between_frames(IR_BIST_CTRL, 1'b1);
-    tap_dr_scan(1, 64'd1, dout);
+
+    // write a word before the march starts, which the march then overwrites
+    note("coefficient word in BIST mode before the march");
+    reg_write(R_CTRL, 16'h0000);
+    make_synthetic_coefficients(0);
+    for (int w = 92; w < 96; w++) coef_load[w] = boosted(coef_load[w]);
+    write_coefficients(91, 1);
+    expect_coefficient_state(ST_BIST_MODE | ST_STREAM_STOPPED, 1'b0, "coefficient word in BIST mode before the march");
+
+    // hold one word during the march and drop the next
+    note("march with a coefficient word held and the next dropped");
+    start_march();
     tap_instruction(IR_BIST_STATUS);
+    write_coefficients(92, 1);
+    expect_coefficient_state(ST_BIST_MODE | ST_STREAM_STOPPED | ST_COEF_BUSY, 1'b0,
+                             "coefficient word during the march");
+    write_coefficients(93, 1);
+    expect_coefficient_state(ST_BIST_MODE | ST_STREAM_STOPPED | ST_COEF_BUSY, 1'b1,
+                             "second coefficient word during the march");
     wait_bist_done(4.0e6, status);
     expect_bist_pass(status, "BIST with frames arriving");
+    coef_march_end();
+    expect_coefficient_state(ST_BIST_MODE | ST_STREAM_STOPPED, 1'b0, "coefficient word held to the end of the march");
+
+    // send the dropped word and the last two in BIST mode
+    note("coefficient words in BIST mode after the march");
+    write_coefficients(93, 3);
+    expect_coefficient_state(ST_BIST_MODE | ST_STREAM_STOPPED, 1'b0, "coefficient words in BIST mode after the march");
     reg_read(R_IRQ_STATUS, flags);
     if (!(flags & IRQ_PKT_TRUNC)) fail($sformatf("IRQ_STATUS 0x%04h without PKT_TRUNC after BIST started", flags));
     if (packet_active) fail("packet still running under BIST");
@@ -538,9 +652,9 @@
     origin = ref_pending;
     note($sformatf("BIST mode ended, frame %0d has index 0", origin));
 
-    // Reload the coefficients, which the march overwrote.
-    write_ctrl_between_frames(16'h0000);
-    write_coefficients(0, 96);
+    // Load words 0 to 91 again, which the march overwrote. Words 92 to 95 came during and after it.
+    write_coefficients(0, 92);
+    expect_coefficients_known(0, "search after BIST");
     write_ctrl_between_frames(CTRL_SEARCH_EN);
     first = frames_sent;
     add_burst(first + 130, hypotheses - 1, 40, 40, 40, 2);
@@ -552,6 +666,7 @@
     drain("after BIST");
     expect_predicted_packets("after BIST");
     expect_reference_counters("after BIST");
+    expect_peak_index(first + 130, "search after BIST");
   endtask
 
   // White-box run: a clean march with the gates watched, then one fault planted in each macro in turn

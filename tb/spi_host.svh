@@ -7,6 +7,11 @@
   reg  [63:0] coef_word = 64'd0;
   int         coef_field = 0;
   int         coef_drops = 0;
+  bit         coef_lost [0:255];
+  bit         coef_march = 1'b0;
+  bit         coef_held = 1'b0;
+  reg [7:0]   coef_held_addr;
+  reg [63:0]  coef_held_word;
   realtime    spi_cs_rise_t = -1000.0;
   realtime    spi_capture_t = 0.0;
   realtime    irq_write_t = -1.0e9;
@@ -57,6 +62,23 @@
     coef_field = 0;
   endtask
 
+  task automatic coef_store(input [7:0] addr, input [63:0] word);
+    coef_image[addr] = word;
+    coef_lost[addr] = 1'b0;
+  endtask
+
+  // The march writes every word, and a host word that comes while it runs waits for its end.
+  task automatic coef_march_start();
+    coef_march = 1'b1;
+    for (int a = 0; a < 256; a++) coef_lost[a] = 1'b1;
+  endtask
+
+  task automatic coef_march_end();
+    coef_march = 1'b0;
+    if (coef_held) coef_store(coef_held_addr, coef_held_word);
+    coef_held = 1'b0;
+  endtask
+
   // copy a written word
   task automatic shadow_write(input [6:0] addr, input [15:0] value);
     reg_write_t[addr] = $realtime;
@@ -64,10 +86,15 @@
       coef_word[16 * coef_field +: 16] = value;
       coef_field++;
       if (coef_field == 4) begin
-        if (shadow[R_CTRL][0])
+        if (shadow[R_CTRL][0] || coef_held) begin
           coef_drops++;
-        else
-          coef_image[shadow[R_COEF_ADDR][7:0]] = coef_word;
+        end else if (coef_march) begin
+          coef_held = 1'b1;
+          coef_held_addr = shadow[R_COEF_ADDR][7:0];
+          coef_held_word = coef_word;
+        end else begin
+          coef_store(shadow[R_COEF_ADDR][7:0], coef_word);
+        end
         shadow[R_COEF_ADDR] = (shadow[R_COEF_ADDR] + 16'd1) & 16'h00FF;
         coef_field = 0;
       end
