@@ -35,12 +35,18 @@ chip tells you its release in the version bits of its IDCODE (:doc:`interface`, 
        ECO ``eco1`` on the final database of release 1.0, with the RTL and test changes as patches in
        ``eco/eco1/``.
 
+At commit 4a41e2b the specification row for a coefficient write during the receiver reset or BIST (:doc:`spec`,
+Each reset alone) was corrected to what the RTL of both releases does, and the bench checks it (design review D1).
+The chip of release 1.0 and of release 1.1 is unchanged.
+
 Run 13 built the layout stages at cdbf3de and ran the sign-off at 1303f4b. Run 14 built release 1.0 at 56ab63c, the
-change at 6cf1cb3 and its timing, finishing, sign-off, views and own checks at 999b930; none of these commits differs
-from the release in an input of a stage (``runs/release_1_1.rst``). The release commit of 1.1, 96273b8, adds the run's records
-and documents to 999b930, and the commits after it change documents only. The verdict of release 1.0 comes from a
-``make signoff`` in a fresh clone of 56ab63c with the locked limits in place. It took 238 minutes on eight threads,
-30 of them in the idle-power fault case.
+change at 6cf1cb3 and its timing, finishing, sign-off, views and own checks at 999b930. None of these commits
+differs from the release in an input of a stage (``runs/release_1_1.rst``). The release commit of 1.1, 96273b8, adds
+the run's records and documents to 999b930. The commits after it change documents, the testbench, CI and make
+rules, and no input of a layout stage. The testbench is copied with the patched sources of release 1.1, and the
+synthesis of the change now waits only for its RTL and patches, so a testbench change no longer starts the change's
+stages again. The verdict of release 1.0 comes from a ``make signoff`` in a fresh clone of 56ab63c with the locked
+limits in place. It took 238 minutes on eight threads, 30 of them in the idle-power fault case.
 
 To rebuild a release, clone the repository, check out the release's commit and run the sign-off:
 

@@ -14,7 +14,7 @@ $(shell mkdir -p $(ECO1); key=$$(cat $(2) | sha1sum | cut -c1-16); \
 	[ "$$(cat $(ECO1)/eco1_$(1).key 2>/dev/null)" = "$$key" ] || echo "$$key" > $(ECO1)/eco1_$(1).key)
 endef
 $(call eco1_key,src,$(ECO1_SOURCES))
-$(call eco1_key,synth,flow/setup.tcl flow/synth.tcl)
+$(call eco1_key,synth,flow/setup.tcl flow/synth.tcl eco/eco1/apply.sh eco/eco1/rtl.patch design.json $(RTL))
 $(call eco1_key,logic,flow/setup.tcl flow/libraries.tcl flow/eco1/changed.py flow/eco1/logic.tcl)
 $(call eco1_key,spares,flow/setup.tcl flow/libraries.tcl flow/eco1/place.tcl flow/eco1/spares.tcl)
 $(call eco1_key,route,flow/setup.tcl flow/libraries.tcl flow/eco1/route.tcl)
@@ -35,7 +35,8 @@ eco1-src: $(ECO1)/src/design.json
 $(ECO1)/src/design.json: $(ECO1)/eco1_src.key
 	bash eco/eco1/apply.sh $(ECO1)/src
 
-$(ECO1)/1_synth.v: $(ECO1)/src/design.json $(ECO1)/eco1_synth.key
+# Synthesize again only when the patched RTL changes, not when the copied testbench does
+$(ECO1)/1_synth.v: $(ECO1)/eco1_synth.key | $(ECO1)/src/design.json
 	@mkdir -p $(ECO1_LOGS)
 	@echo "eco1: synthesizing the patched RTL, log in $(ECO1_LOGS)/1_synth.log"
 	SOURCES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO1)/src/design.json"))["files"]))')" \
