@@ -10,21 +10,36 @@ passed=0
 failed=0
 failures=""
 
-# Run one step and count it
-step() {
+declare -A step_pid step_start
+
+# Start a step in the background
+begin_step() {
   local name="$1"
   shift
   echo "ci: step $name: $*"
-  local start=$SECONDS
-  if "$@" >"build/ci/$name.log" 2>&1; then
+  step_start[$name]=$SECONDS
+  "$@" >"build/ci/$name.log" 2>&1 &
+  step_pid[$name]=$!
+}
+
+# Wait for a step and count it
+end_step() {
+  local name="$1"
+  if wait "${step_pid[$name]}"; then
     passed=$((passed + 1))
-    echo "ci: step $name passed in $((SECONDS - start)) s"
+    echo "ci: step $name passed in $((SECONDS - step_start[$name])) s"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "ci: step $name FAILED in $((SECONDS - start)) s, last lines:"
+    echo "ci: step $name FAILED in $((SECONDS - step_start[$name])) s, last lines:"
     tail -n 40 "build/ci/$name.log"
   fi
+}
+
+# Run one step and count it
+step() {
+  begin_step "$@"
+  end_step "$1"
 }
 
 # Accept only a signoff verdict that exits 0 and is PARTIAL or OPEN
@@ -36,10 +51,22 @@ signoff_step() {
 
 step vectors python3 model/gen_vectors.py --check
 step eco1_sources make eco1-src
-step function signoff_step run signoff/pdet.toml --only "$function_checks" --out build/ci/function -j "$threads"
-step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench,coverage,mutants --out build/ci/eco1_function -j "$threads"
-step bench_coef_fault make bench-coef-fault
-step flow make ci-flow THREADS="$threads"
+
+# Judge both configurations side by side, since their mutant runs take most of the time. With THREADS=8 the two
+# take 14 jobs, which fits the 15 cores of the CI machine.
+jobs=$((threads - 1))
+begin_step function signoff_step run signoff/pdet.toml --only "$function_checks" --out build/ci/function -j "$jobs"
+begin_step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench,coverage,mutants \
+  --out build/ci/eco1_function -j "$jobs"
+end_step function
+end_step eco1_function
+
+# Build the bench fault beside the placement, whose make finds every stage key already written
+begin_step flow make ci-flow THREADS="$threads"
+begin_step bench_coef_fault make bench-coef-fault
+end_step flow
+end_step bench_coef_fault
+
 step early signoff_step run signoff/pdet.toml --early build/pdet/3_place.odb --out build/ci/early -j "$threads"
 step floorplan make check-floorplan THREADS="$threads"
 step floorplan_fault make check-floorplan-fault THREADS="$threads"
