@@ -51,15 +51,19 @@ signoff_step() {
 
 step vectors python3 model/gen_vectors.py --check
 step eco1_sources make eco1-src
+step eco2_sources make eco2-src
 
-# Judge both configurations side by side, since their mutant runs take most of the time. With THREADS=8 the two
-# take 14 jobs, which fits the 15 cores of the CI machine.
-jobs=$((threads - 1))
+# Judge the three configurations side by side, since their mutant runs take most of the time. With THREADS=8 each
+# takes five jobs, one for each of the 15 cores of the CI machine.
+jobs=$(( threads > 1 ? (2 * threads - 1) / 3 : 1 ))
 begin_step function signoff_step run signoff/pdet.toml --only "$function_checks" --out build/ci/function -j "$jobs"
 begin_step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench,coverage,mutants \
   --out build/ci/eco1_function -j "$jobs"
+begin_step eco2_function signoff_step run signoff/pdet_eco2.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/eco2_function -j "$jobs"
 end_step function
 end_step eco1_function
+end_step eco2_function
 
 # Build the bench fault beside the placement, whose make finds every stage key already written
 begin_step flow make ci-flow THREADS="$threads"
@@ -74,7 +78,8 @@ step pad_map make check-pad-map THREADS="$threads"
 step pad_map_fault make check-pad-map-fault THREADS="$threads"
 
 # Show the verdicts
-grep -h "^SIGNOFF" build/ci/function.log build/ci/eco1_function.log build/ci/early.log 2>/dev/null || true
+grep -h "^SIGNOFF" build/ci/function.log build/ci/eco1_function.log build/ci/eco2_function.log build/ci/early.log \
+  2>/dev/null || true
 [ -z "$failures" ] || echo "ci: failed steps:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
