@@ -10,7 +10,8 @@ the plan itself, and R11 to R15 while the specification was written. R16 to R20 
 kit's rule deck and placement, and each of them changed the design. E1 to E5 come from the review of the release 1.1
 plan, which adds the revision code in metal and the spare cells as an ECO on the final database of release 1.0
 (:doc:`releases`). D1 came from a reading of the RTL against the specification after release 1.1, and it changed the
-documents only.
+documents only. P1 to P4 come from the review of the release 1.2 plan, which recovers power by resizing cells in place
+on the final database of release 1.1 (:doc:`spec`, Power recovery).
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +263,53 @@ documents only.
        say what the RTL does in each case. Releases 1.0 and 1.1 are unchanged.
      - regs and bist (``tb/README.rst``, Coefficient words), which pass on the RTL of releases 1.0 and 1.1.
        ``make bench-coef-fault``, in which both fail on a copy of the RTL whose write waits for the release.
+   * - P1
+     - Sizing every clock leaf for the smallest drive within the slew limit delays the mean ``core_clk`` arrival, and
+       the ``rst_n`` bounds to the TAP and ADC reset synchronizers, which count from the register nearest the mean
+       arrival, lose every picosecond of it. That path is release 1.1's worst with the fill grounded (+0.013 ns).
+       Every leaf at ``buf_4`` under its unchanged parent moves the mean 20.5 ps later and takes setup with the fill
+       grounded from +0.013 ns to -0.050 ns. Resizing the levels above the leaves as well costs about 50 ps more a stage.
+     - high
+     - Each leaf takes the smallest buffer at which its sinks arrive no later than in release 1.1, and the mean
+       arrival at the slow corner is budgeted at release 1.1's value or earlier. The pad driver, trunk, root drivers,
+       split buffers and the levels above the leaves keep their size. The resized database is timed in every mode at
+       both corners on release 1.1's extraction with the fill grounded before any net is routed, the two reset bounds
+       among the figures, and the stage times the routed result again.
+     - The timing step of ``make eco2`` before routing and after it, sign-off slack in every mode,
+       ``make check-fill-timing`` and ``make check-clock-tree`` on the layout of release 1.2, and the mean arrival
+       before and after in the run record.
+   * - P2
+     - The goal rested on a register clock-pin slew of 0.065 ns from release 1.0, while release 1.1 reads 138.6 ps
+       at a spare flop behind a ``buf_16`` leaf against the 150 ps limit at the typical corner, and on leaves that
+       cannot shrink. A ``buf_16`` leaf that becomes a ``buf_4`` saves about 14.6 uW at full activity, so the 5.2 mW
+       of the goal needs about 360 active leaves at ``buf_4``, and the leaves behind the register gate, rarely open
+       at full load, give almost nothing.
+     - high
+     - The power of release 1.1 is broken down leaf by leaf (size, load, wire, gate above, activity, slew and
+       arrival), the spare leaves keep their size, and the expected saving comes from the leaves that can shrink at
+       unchanged arrival. They give 4.55 mW, 0.69 mW short, because a ``buf_4`` is 20 to 30 ps slower than a
+       ``buf_16`` into 34 fF. The plan names the shortfall and makes it up with the dummy loads of the tree (1.43 mW)
+       and the logic (0.14 mW).
+     - The breakdown in :doc:`spec` (Power recovery) and ``runs/power_recovery.rst``, and sign-off ``power`` with the
+       ``power_mw`` goal of ``pdet_eco2``.
+   * - P3
+     - Allowing the SRAM clock pins a 150 ps slew raises the hold requirement of ``A_ADDR`` at the slow corner from
+       0.831 ns to 0.913 ns, and of ``A_WEN``, ``A_REN`` and ``A_MEN`` by about 80 ps, on 154 address and control
+       pins whose only repair is delay cells in the 25 um strips at the macro edges, which are already full.
+     - high
+     - The seven SRAM clock nets and their buffers keep their size, so the macro clock pins keep release 1.1's slew
+       and arrival.
+     - Sign-off slack (hold at both corners) and electrical on the layout of release 1.2.
+   * - P4
+     - Downsizing logic by setup slack alone picks the drivers of SRAM inputs, since the write pins are bound by hold
+       and every cell before them has several ns of setup slack. Those nets carry at least 85 fF, about 9% more with
+       the fill grounded, and a ``buf_1`` drives 90 fF with a 0.575 ns slew at the slow corner against the pins'
+       0.5952 ns limit.
+     - high
+     - Logic keeps every net within 90% of its pins' slew and load limits at the slow corner with the fill grounded,
+       no driver of a net into a macro pin is resized, and the drive, load-drive, clock-drive and hold buffers and
+       the SRAM output buffers stay as they are.
+     - Sign-off ``electrical`` and the electrical items of ``make check-fill-timing`` on the layout of release 1.2.
 
 Hold buffers are 0.64% of the cell area in run 13 (``scripts/hold_share.tcl``), against the 8% limit and the 1.1% to
 3.2% first estimated for the SRAM inputs. Idle power, first estimated at about 18% of full load from the flops of

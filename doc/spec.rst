@@ -1231,6 +1231,172 @@ the first estimate had assumed, so the clock decided the ratio. With the registe
 holds the SPI slave, the BIST controller, the synchronizers, the reset synchronizers and a few register-file flops,
 about 150 flops, and the trunk and that branch draw most of what remains in idle.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 1.1 draws 52.04 mW at full load (run 14, sign-off ``power``, typical corner, workload activity). Release 1.2
+recovers power as an ECO, ``eco2``, on the frozen placement of release 1.1, and its goal is at most 46.8 mW, 10% less.
+Every other target keeps its limit. The breakdown below comes from the sign-off's per-instance power of run 14 and the
+clock tree as ``flow/eco2/tree.tcl`` reads it at the slow corner on release 1.1's extraction with its fill grounded
+(``scripts/power_breakdown.py``, excerpt in ``runs/power_recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Share
+   * - clock network
+     - 1,665
+     - 19.69
+     - 37.8%
+   * - registers
+     - 4,705
+     - 16.87
+     - 32.4%
+   * - logic
+     - 118,265
+     - 7.55
+     - 14.5%
+   * - SRAMs
+     - 7
+     - 6.49
+     - 12.5%
+   * - pads
+     - 176
+     - 1.45
+     - 2.8%
+
+The clock network splits into 703 leaves (10.15 mW, all ``sg13g2_buf_16``), the 70 leaves of the spare cells (1.00
+mW), the four buffers of the seven SRAM clock pins (0.11 mW), 480 cells above the leaves (7.14 mW: 225 upper buffers,
+51 repeaters, 187 delay cells, the trunk, root drivers, split buffers, gates and the ADC clock mux) and 408 dummy
+loads (1.29 mW). The tree builder hangs the dummy loads, 80 ``sg13g2_buf_16``, 62 ``sg13g2_buf_8`` and 266 inverters
+with open outputs, on early branches to slow them. Of the 703 leaves, 16 are on the ADC side and run at the adc_clk
+rate. The other 687 serve 4,484 flops through 21 fF of clock pins and 13 fF of wire on average, with a slow-corner
+slew of 38 ps. Their activity at full load is set by the gate above them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Gate above the leaf
+     - Leaves
+     - Activity
+     - Power (mW)
+     - Saving at buf_4 (mW)
+   * - free
+     - 26
+     - 1.00
+     - 0.60
+     - 0.38
+   * - array
+     - 270
+     - 1.00
+     - 6.02
+     - 3.95
+   * - metric
+     - 203
+     - 0.15
+     - 0.68
+     - 0.44
+   * - replay
+     - 72
+     - 1.00
+     - 1.63
+     - 1.05
+   * - regs
+     - 66
+     - 0.03
+     - 0.05
+     - 0.03
+   * - capture
+     - 50
+     - 1.00
+     - 1.16
+     - 0.73
+   * - all
+     - 687
+     - 0.66
+     - 10.14
+     - 6.58
+
+The saving at buf_4 is the leaf's internal energy from the typical Liberty at its own load plus the parent's
+switching on the smaller input (14.6 uW for a leaf at full activity). The model reproduces the sign-off's internal
+power of these leaves to 0.1%. The registers' 16.87 mW is mostly the flops' own clock pins, for which the kit has no
+smaller cell, and the logic is 5.35 mW of the correlator array and 2.2 mW elsewhere, most of it in gates already at
+the smallest drive.
+
+Budgets
+^^^^^^^
+
+The change holds these budgets, each taken from release 1.1.
+
+- The mean ``core_clk`` arrival at the slow corner stays at 2.892 ns or earlier (all 4,556 clock pins, release 1.1's
+  extraction with its fill grounded; the sign-off's ``clock_arrival_core_clk`` figure of run 14 is 2.705 ns). The
+  ``rst_n`` bounds to the TAP and ADC reset synchronizers (``constraints/reset.sdc`` and ``adc_clk.sdc``) count from
+  the register nearest the mean arrival, so every picosecond added to the mean is lost there, and that path is
+  release 1.1's worst with the fill grounded (+0.013 ns).
+- Every clock pin stays within the sign-off's 150 ps slew at the typical corner. Release 1.1 reads 138.6 ps at a
+  spare flop behind a ``buf_16`` leaf, so the spare leaves keep their size.
+- The seven SRAM clock nets and their buffers keep their size, since a slower edge at ``A_CLK`` raises the hold
+  requirement of the address and control pins by up to 80 ps at the slow corner.
+- Skew stays at most 0.6 ns, with the delay cells that pad early branches counted.
+- Logic keeps 0.3 ns of setup slack on every path through a resized gate, and every net stays within 90% of its
+  pins' slew and load limits at the slow corner with the fill grounded. Nets into macro pins and the buffers that the
+  drive, hold and ECO stages added stay as they are, since they are sized for slew.
+
+Plan and expected saving
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pad driver, trunk, root drivers, split buffers, the levels above the leaves, the SRAM clock nets and the spare
+leaves keep their size. Each step is timed in every mode at both corners on release 1.1's extraction before any net
+is routed. The savings are estimates from ``flow/eco2/power.tcl``, which times the resized database at the typical
+corner on release 1.1's extraction with the sign-off's workload activity. It reads 51.77 mW for release 1.1, 0.27 mW
+under the sign-off, and the savings below are differences from that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - Step
+     - Resized
+     - Saving (mW)
+     - Mean arrival (ns)
+   * - clock leaves
+     - 669 of 687 leaves: 599 to ``buf_8``, 10 to ``buf_4``, 60 to ``buf_2``, 18 stay ``buf_16``
+     - 4.55
+     - 2.878
+   * - dummy loads
+     - 301 to drive 1 (80 ``buf_16``, 62 ``buf_8``, 159 inverters)
+     - 1.43
+     - 2.873
+   * - logic
+     - 1,663 gates one or more drive strengths down
+     - 0.14
+     - 2.873
+   * - all
+     - 
+     - 6.12
+     - 
+
+Each leaf is sized by its sinks' arrival. All leaves first take a ``buf_8``, which unloads their parents as much as it
+slows their own stage, then a leaf whose sinks arrive later than in release 1.1 goes back up, and the others go down
+further, one at a time, while their sinks' latest arrival stays at or before release 1.1's and their slew within
+150 ps. A ``buf_4`` does not keep the arrival on this tree. Every leaf at ``buf_4`` would move the mean arrival 20.5
+ps later (the median leaf 26 ps) and cost 0.050 ns of setup with the fill grounded, and every leaf at ``buf_8`` moves
+it 15.5 ps earlier. So the leaves give 4.55 mW at unchanged arrival, not the 6.58 mW of the table, and fall 0.69 mW
+short of the 5.24 mW that the goal needs. The cause is the leaf's load: against 34 fF of pins and wire a ``buf_4``
+is 20 to 30 ps slower than a ``buf_16`` at the slow corner even with its siblings shrunk alongside.
+
+The dummy loads make up the rest. Only their input load balances the tree, and their internal power buys nothing, so
+each goes to the smallest cell of its kind. The branches that they slowed then arrive up to a few picoseconds earlier,
+which lowers the mean arrival and leaves the skew at 0.549 ns (slow corner, fill grounded). Logic is sized in capture
+mode, where the ADC side runs on ``core_clk``, since functional mode would let the ADC side's gates go down on
+adc_clk's 208 ns and lose 2.6 ns of setup in capture mode. The expected figure is 45.65 mW in the estimate, about
+45.9 mW as the sign-off measures it, against the goal of 46.8 mW.
+
 Scan chains
 -----------
 
