@@ -1,4 +1,4 @@
-# Full sign-off of release 1.0 and of the eco1 change, then the project's own checks on the change's layout
+# Full sign-off of releases 1.0, 1.1 and 1.2, then the project's own checks on the layout of release 1.2
 
 OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault idle-power-view-fault check-fill-density \
 	check-fill-density-fault \
@@ -7,31 +7,46 @@ OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault idle-powe
 OWN_CHECKS_POWER := $(filter idle-power%,$(OWN_CHECKS))
 OWN_CHECKS_LAYOUT := $(filter-out idle-power%,$(OWN_CHECKS))
 
-# Settings of the own checks and views on the layout of eco1
+# Settings of the own checks and views on the layouts of eco1 and eco2. The base flow's tree stage stays the one
+# that the fault targets plant their faults in.
 ECO1_CHECK_VARS := BUILD=$(ECO1) BASE_BUILD=$(ECO1_BASE) SIGNOFF_CONFIG=signoff/pdet_eco1.toml \
 	SIGNOFF_OUT=build/signoff/pdet_eco1 SIM_SRC=$(ECO1)/src/tests/sims DESIGN_JSON=$(ECO1)/src/design.json
+ECO2_CHECK_VARS := BUILD=$(ECO2) BASE_BUILD=$(ECO1_BASE) SIGNOFF_CONFIG=signoff/pdet_eco2.toml \
+	SIGNOFF_OUT=build/signoff/pdet_eco2 SIM_SRC=$(ECO2)/src/tests/sims DESIGN_JSON=$(ECO2)/src/design.json
+OWN_CHECKS_VIEWS := $(filter views%,$(OWN_CHECKS_LAYOUT))
+OWN_CHECKS_BEFORE_VIEWS := $(filter-out views%,$(OWN_CHECKS_LAYOUT))
+ECO2_SIGNOFF_ARGS ?= --record
 
-.PHONY: signoff own-checks own-checks-eco1 views-eco1
+.PHONY: signoff own-checks own-checks-eco1 own-checks-eco2 views-eco1 views-eco2
 
 # Run the recipe in bash for PIPESTATUS, which the default shell lacks
 signoff: private SHELL := /bin/bash
 
-# Judge the base while the change is built, judge the change, build the hand-off views from the extraction that its
-# sign-off timed, and run the own checks on its layout, the idle-power simulations beside the rest
+# Judge each release while the next is built: release 1.0 while eco1 is built, release 1.1 while eco2 is built. Then
+# judge release 1.2 beside its own checks, break the power of releases 1.1 and 1.2 down, and build the hand-off views
+# of release 1.2 from the extraction that its sign-off timed before the checks that read them.
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p build/own
 	signoff run signoff/pdet.toml -D build=$(BUILD) -j 6 $(SIGNOFF_ARGS) > build/own/signoff.log 2>&1 & base_pid=$$!; \
 	$(MAKE) --no-print-directory eco1 2>&1 | tee build/own/eco1.log; eco1=$${PIPESTATUS[0]}; \
 	wait $$base_pid; base=$$?; grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" build/own/signoff.log; \
 	[ $$eco1 -eq 0 ] || exit 1; \
-	signoff run signoff/pdet_eco1.toml -j $(THREADS) $(ECO1_SIGNOFF_ARGS) 2>&1 | tee build/own/signoff_eco1.log; \
-	eco=$${PIPESTATUS[0]}; \
-	$(MAKE) --no-print-directory views $(ECO1_CHECK_VARS) 2>&1 | tee build/own/views.log; views=$${PIPESTATUS[0]}; \
-	$(ECO1_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_POWER) > build/own/own_checks_power.log 2>&1 & power_pid=$$!; \
-	$(ECO1_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_LAYOUT); own=$$?; \
+	signoff run signoff/pdet_eco1.toml -j 6 $(ECO1_SIGNOFF_ARGS) > build/own/signoff_eco1.log 2>&1 & eco1_pid=$$!; \
+	$(MAKE) --no-print-directory eco2 2>&1 | tee build/own/eco2.log; eco2=$${PIPESTATUS[0]}; \
+	wait $$eco1_pid; eco1=$$?; grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" build/own/signoff_eco1.log; \
+	[ $$eco2 -eq 0 ] || exit 1; \
+	signoff run signoff/pdet_eco2.toml -j $(THREADS) $(ECO2_SIGNOFF_ARGS) > build/own/signoff_eco2.log 2>&1 & eco2_pid=$$!; \
+	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_POWER) > build/own/own_checks_power.log 2>&1 & power_pid=$$!; \
+	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_BEFORE_VIEWS); own=$$?; \
+	wait $$eco2_pid; eco2=$$?; cat build/own/signoff_eco2.log; \
+	$(MAKE) --no-print-directory power-breakdown 2>&1 | tee build/own/power_breakdown.log; breakdown=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory views $(ECO2_CHECK_VARS) 2>&1 | tee build/own/views.log; views=$${PIPESTATUS[0]}; \
+	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_VIEWS); own_views=$$?; \
 	wait $$power_pid; power=$$?; cat build/own/own_checks_power.log; \
-	echo "signoff: pdet $$base, pdet_eco1 $$eco, views $$views, own checks $$own and $$power (0 is a pass)"; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$power -eq 0 ]
+	echo "signoff: pdet $$base, pdet_eco1 $$eco1, pdet_eco2 $$eco2, power breakdown $$breakdown, views $$views," \
+		"own checks $$own, $$own_views and $$power (0 is a pass)"; \
+	[ $$base -eq 0 ] && [ $$eco1 -eq 0 ] && [ $$eco2 -eq 0 ] && [ $$breakdown -eq 0 ] && [ $$views -eq 0 ] && \
+		[ $$own -eq 0 ] && [ $$own_views -eq 0 ] && [ $$power -eq 0 ]
 
 # Own checks on either layout
 own-checks: $(BUILD)/6_final.gds
@@ -42,3 +57,9 @@ own-checks-eco1: $(ECO1)/6_final.gds
 
 views-eco1: $(ECO1)/6_final.gds
 	$(MAKE) --no-print-directory views $(ECO1_CHECK_VARS)
+
+own-checks-eco2: $(ECO2)/6_final.gds
+	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS)
+
+views-eco2: $(ECO2)/6_final.gds
+	$(MAKE) --no-print-directory views $(ECO2_CHECK_VARS)
