@@ -288,8 +288,8 @@ on the final database of release 1.1 (:doc:`spec`, Power recovery).
      - The power of release 1.1 is broken down leaf by leaf (size, load, wire, gate above, activity, slew and
        arrival), the spare leaves keep their size, and the expected saving comes from the leaves that can shrink at
        unchanged arrival. They give 4.55 mW, 0.69 mW short, because a ``buf_4`` is 20 to 30 ps slower than a
-       ``buf_16`` into 34 fF. The plan names the shortfall and makes it up with the dummy loads of the tree (1.43 mW)
-       and the logic (0.14 mW).
+       ``buf_16`` into 36 fF. The plan names the shortfall and makes it up with the dummy loads of the tree (1.43 mW)
+       and the logic (0.13 mW).
      - The breakdown in :doc:`spec` (Power recovery) and ``runs/power_recovery.rst``, and sign-off ``power`` with the
        ``power_mw`` goal of ``pdet_eco2``.
    * - P3
@@ -307,8 +307,8 @@ on the final database of release 1.1 (:doc:`spec`, Power recovery).
        0.5952 ns limit.
      - high
      - Logic keeps every net within 90% of its pins' slew and load limits at the slow corner with the fill grounded,
-       no driver of a net into a macro pin is resized, and the drive, load-drive, clock-drive and hold buffers and
-       the SRAM output buffers stay as they are.
+       no gate on a net into or out of a macro pin is resized, and the drive, load-drive, clock-drive and hold
+       buffers and the SRAM output buffers stay as they are.
      - Sign-off ``electrical`` and the electrical items of ``make check-fill-timing`` on the layout of release 1.2.
 
 Hold buffers are 0.64% of the cell area in run 13 (``scripts/hold_share.tcl``), against the 8% limit and the 1.1% to

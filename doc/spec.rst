@@ -1274,7 +1274,7 @@ mW), the four buffers of the seven SRAM clock pins (0.11 mW), 480 cells above th
 51 repeaters, 187 delay cells, the trunk, root drivers, split buffers, gates and the ADC clock mux) and 408 dummy
 loads (1.29 mW). The tree builder hangs the dummy loads, 80 ``sg13g2_buf_16``, 62 ``sg13g2_buf_8`` and 266 inverters
 with open outputs, on early branches to slow them. Of the 703 leaves, 16 are on the ADC side and run at the adc_clk
-rate. The other 687 serve 4,484 flops through 21 fF of clock pins and 13 fF of wire on average, with a slow-corner
+rate. The other 687 serve 4,484 flops through 21 fF of clock pins and 15 fF of wire on average, with a slow-corner
 slew of 38 ps. Their activity at full load is set by the gate above them.
 
 .. list-table::
@@ -1344,8 +1344,9 @@ The change holds these budgets, each taken from release 1.1.
   requirement of the address and control pins by up to 80 ps at the slow corner.
 - Skew stays at most 0.6 ns, with the delay cells that pad early branches counted.
 - Logic keeps 0.3 ns of setup slack on every path through a resized gate, and every net stays within 90% of its
-  pins' slew and load limits at the slow corner with the fill grounded. Nets into macro pins and the buffers that the
-  drive, hold and ECO stages added stay as they are, since they are sized for slew.
+  pins' slew and load limits at the slow corner with the fill grounded. The gates on nets into or out of macro pins
+  and the buffers that the drive, hold and ECO stages added stay as they are, since they are sized for slew and the
+  SRAM nets' antenna diodes were placed for their present routes.
 
 Plan and expected saving
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1373,12 +1374,12 @@ under the sign-off, and the savings below are differences from that figure.
      - 1.43
      - 2.873
    * - logic
-     - 1,663 gates one or more drive strengths down
-     - 0.14
+     - 1,262 gates one or more drive strengths down
+     - 0.13
      - 2.873
    * - all
      - 
-     - 6.12
+     - 6.11
      - 
 
 Each leaf is sized by its sinks' arrival. All leaves first take a ``buf_8``, which unloads their parents as much as it
@@ -1387,14 +1388,14 @@ further, one at a time, while their sinks' latest arrival stays at or before rel
 150 ps. A ``buf_4`` does not keep the arrival on this tree. Every leaf at ``buf_4`` would move the mean arrival 20.5
 ps later (the median leaf 26 ps) and cost 0.050 ns of setup with the fill grounded, and every leaf at ``buf_8`` moves
 it 15.5 ps earlier. So the leaves give 4.55 mW at unchanged arrival, not the 6.58 mW of the table, and fall 0.69 mW
-short of the 5.24 mW that the goal needs. The cause is the leaf's load: against 34 fF of pins and wire a ``buf_4``
+short of the 5.24 mW that the goal needs. The cause is the leaf's load: against 36 fF of pins and wire a ``buf_4``
 is 20 to 30 ps slower than a ``buf_16`` at the slow corner even with its siblings shrunk alongside.
 
 The dummy loads make up the rest. Only their input load balances the tree, and their internal power buys nothing, so
 each goes to the smallest cell of its kind. The branches that they slowed then arrive up to a few picoseconds earlier,
 which lowers the mean arrival and leaves the skew at 0.549 ns (slow corner, fill grounded). Logic is sized in capture
 mode, where the ADC side runs on ``core_clk``, since functional mode would let the ADC side's gates go down on
-adc_clk's 208 ns and lose 2.6 ns of setup in capture mode. The expected figure is 45.65 mW in the estimate, about
+adc_clk's 208 ns and lose 2.6 ns of setup in capture mode. The expected figure is 45.66 mW in the estimate, about
 45.9 mW as the sign-off measures it, against the goal of 46.8 mW.
 
 Scan chains

@@ -1,17 +1,17 @@
 # Release 1.2: the eco2 power recovery on the final database of release 1.1
 
-ECO2_MODES := func capture bist shift tap
 ECO2_SLOW_SPEF := signoff/parasitics/slow_1p08V_125C.spef
 ECO2_FAST_SPEF := signoff/parasitics/fast_1p32V_m40C.spef
 
 $(call eco2_key,base,flow/setup.tcl flow/fill_timing.tcl scripts/fill_shapes.py $(FILL_EXTRACT))
-$(call eco2_key,resize,flow/setup.tcl flow/eco2/clock_net.tcl flow/eco2/resize.tcl constraints/func.sdc)
-$(call eco2_key,judge,flow/setup.tcl flow/eco2/timing.tcl scripts/eco2_timing.sh $(SDC))
+$(call eco2_key,resize,flow/setup.tcl flow/eco2/load.tcl flow/eco2/clock_net.tcl flow/eco2/resize.tcl constraints/func.sdc \
+	constraints/capture.sdc)
+$(call eco2_key,judge,flow/setup.tcl flow/eco2/load.tcl flow/eco2/timing.tcl scripts/eco2_timing.sh $(SDC))
 $(call eco2_key,route,flow/setup.tcl flow/libraries.tcl flow/eco1/place.tcl flow/eco2/place.tcl flow/eco2/route.tcl)
 $(call eco2_key,antenna,flow/setup.tcl flow/libraries.tcl flow/eco1/place.tcl flow/eco2/place.tcl flow/eco2/antenna.tcl)
-$(call eco2_key,timing,flow/setup.tcl flow/eco2/timing.tcl scripts/eco2_timing.sh $(FILL_EXTRACT) $(SDC))
-$(call eco2_key,repair,flow/setup.tcl flow/eco1/place.tcl flow/eco2/place.tcl flow/eco2/repair.tcl scripts/eco2_timing.sh \
-	$(FILL_EXTRACT) $(SDC))
+$(call eco2_key,timing,flow/setup.tcl flow/eco2/load.tcl flow/eco2/timing.tcl scripts/eco2_timing.sh $(FILL_EXTRACT) $(SDC))
+$(call eco2_key,repair,flow/setup.tcl flow/eco2/load.tcl flow/eco1/place.tcl flow/eco2/place.tcl flow/eco2/repair.tcl \
+	scripts/eco2_timing.sh $(FILL_EXTRACT) $(SDC))
 $(call eco2_key,finish,flow/setup.tcl flow/libraries.tcl flow/eco1/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py)
 
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO2)))

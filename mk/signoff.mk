@@ -22,17 +22,17 @@ ECO2_SIGNOFF_ARGS ?= --record
 # Run the recipe in bash for PIPESTATUS, which the default shell lacks
 signoff: private SHELL := /bin/bash
 
-# Judge each release while the next is built: release 1.0 while eco1 is built, release 1.1 while eco2 is built. Then
-# judge release 1.2 beside its own checks, break the power of releases 1.1 and 1.2 down, and build the hand-off views
-# of release 1.2 from the extraction that its sign-off timed before the checks that read them.
+# Judge each release while the next is built: release 1.0 while eco1 and eco2 are built, release 1.1 while eco2 is
+# built. Then judge release 1.2 beside its own checks, break the power of releases 1.1 and 1.2 down, and build the
+# hand-off views of release 1.2 from the extraction that its sign-off timed before the checks that read them.
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p build/own
 	signoff run signoff/pdet.toml -D build=$(BUILD) -j 6 $(SIGNOFF_ARGS) > build/own/signoff.log 2>&1 & base_pid=$$!; \
 	$(MAKE) --no-print-directory eco1 2>&1 | tee build/own/eco1.log; eco1=$${PIPESTATUS[0]}; \
-	wait $$base_pid; base=$$?; grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" build/own/signoff.log; \
-	[ $$eco1 -eq 0 ] || exit 1; \
+	[ $$eco1 -eq 0 ] || { wait $$base_pid; exit 1; }; \
 	signoff run signoff/pdet_eco1.toml -j 6 $(ECO1_SIGNOFF_ARGS) > build/own/signoff_eco1.log 2>&1 & eco1_pid=$$!; \
 	$(MAKE) --no-print-directory eco2 2>&1 | tee build/own/eco2.log; eco2=$${PIPESTATUS[0]}; \
+	wait $$base_pid; base=$$?; grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" build/own/signoff.log; \
 	wait $$eco1_pid; eco1=$$?; grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" build/own/signoff_eco1.log; \
 	[ $$eco2 -eq 0 ] || exit 1; \
 	signoff run signoff/pdet_eco2.toml -j $(THREADS) $(ECO2_SIGNOFF_ARGS) > build/own/signoff_eco2.log 2>&1 & eco2_pid=$$!; \

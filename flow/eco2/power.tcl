@@ -2,17 +2,8 @@
 source flow/setup.tcl
 
 # Read the typical corner with the start's extraction and the workload activity of its sign-off
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef [concat $pad_lefs $sram_lefs] {
-    read_lef $lef
-}
-foreach lib [corner_libs typ] {
-    read_liberty $lib
-}
-read_db $::env(FROM_DB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
+set corner typ
+source flow/eco2/load.tcl
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PORTS_SDC)

@@ -1,20 +1,9 @@
 # Setup and hold repair of the routed change in one mode at one corner
 source flow/setup.tcl
 
-# Load one corner, as the sign-off does
 set corner $::env(CORNER)
 set mode $::env(MODE)
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef [concat $pad_lefs $sram_lefs] {
-    read_lef $lef
-}
-foreach lib [corner_libs $corner] {
-    read_liberty $lib
-}
-read_db $::env(FROM_DB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
+source flow/eco2/load.tcl
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

@@ -2,17 +2,9 @@
 source flow/setup.tcl
 
 # Time the slow corner on release 1.1's extraction with its fill grounded, as the reset bounds are judged
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef [concat $pad_lefs $sram_lefs] {
-    read_lef $lef
-}
-foreach lib [corner_libs slow] {
-    read_liberty $lib
-}
-read_db $::env(FROM_DB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
+set corner slow
+source flow/eco2/load.tcl
+
 # Size the clock in functional mode, where the adc_clk side runs on its own clock, and the logic in capture mode,
 # where the ADC side runs on core_clk
 set step $::env(STEP)

@@ -1,23 +1,13 @@
-# The core_clk tree cell by cell: size, load, gate above, slew and sink arrivals at one corner, for the power
-# breakdown and the leaf sizing of eco2. Writes TREE_OUT (tab-separated) and prints the mean sink arrival.
+# Clock tree cell by cell
 source flow/setup.tcl
 
 set corner $::env(CORNER)
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef [concat $pad_lefs $sram_lefs] {
-    read_lef $lef
-}
-foreach lib [corner_libs $corner] {
-    read_liberty $lib
-}
-read_db $::env(FROM_DB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
+source flow/eco2/load.tcl
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source flow/eco2/clock_net.tcl
 
+# Write each cell's size, load, gate above, slew and sink arrivals
 sta::worst_slack_cmd max
 tree_walk
 set out [open $::env(TREE_OUT) w]
