@@ -67,11 +67,18 @@ $(ECO2)/7_3_route.odb: $(ECO2)/7_1_judge.done $(ECO2)/eco2_route.key
 		BUILD=$(ECO2) $(OPENROAD) -log $(ECO2_LOGS)/7_3_route.log flow/eco2/route.tcl > /dev/null
 	@grep -E "^eco2_route:" $(ECO2_LOGS)/7_3_route.log; grep -E "^\[INFO DRT-0267\]" $(ECO2_LOGS)/7_3_route.log | tail -n 1
 
-# Mend antenna breaks with diodes in filler space, in a session of its own
+# Mend antenna breaks with diodes in filler space, each round in a session of its own, until none is left
 $(ECO2)/7_3_antenna.odb: $(ECO2)/7_3_route.odb $(ECO2)/eco2_antenna.key
-	@echo "eco2: antenna repair, log in $(ECO2_LOGS)/7_3_antenna.log"
-	FROM_DB=$< TO_DB=$@ BUILD=$(ECO2) $(OPENROAD) -log $(ECO2_LOGS)/7_3_antenna.log flow/eco2/antenna.tcl > /dev/null
-	@grep -E "^eco2_antenna:" $(ECO2_LOGS)/7_3_antenna.log
+	@cp $< $@.part
+	@for round in 1 2 3; do \
+		echo "eco2: antenna repair, round $$round, log in $(ECO2_LOGS)/7_3_antenna_$$round.log"; \
+		FROM_DB=$@.part TO_DB=$@.part BUILD=$(ECO2) $(OPENROAD) -log $(ECO2_LOGS)/7_3_antenna_$$round.log \
+			flow/eco2/antenna.tcl > /dev/null || exit 1; \
+		grep -E "^eco2_antenna: [0-9]+ (gate pins|nets)" $(ECO2_LOGS)/7_3_antenna_$$round.log; \
+		grep -qE "^eco2_antenna: 0 nets break" $(ECO2_LOGS)/7_3_antenna_$$round.log && break; \
+		[ $$round -lt 3 ] || { echo "eco2: FAIL, antenna breaks left after three rounds"; exit 1; }; \
+	done
+	@mv $@.part $@
 
 # Time every mode on the extraction with the trial fill grounded at the slow corner and without it at the fast corner.
 # A mode and corner that misses is repaired in a session of its own, and the repaired database is timed again.

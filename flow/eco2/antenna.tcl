@@ -42,8 +42,14 @@ if {[dict size $broken] > 0} {
     source flow/eco2/place.tcl
     global_route -start_incremental
     set diodes 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^eco2_diode_(\d+)$} [$inst getName] - number]} {
+            set diodes [expr {max($diodes, $number)}]
+        }
+    }
     dict for {key -} $broken {
-        lassign [string map {\\ {}} $key] net_name pin_name
+        # Split the key as text, since a list would drop the backslashes of bracketed names
+        lassign [split $key " "] net_name pin_name
         set gate [$block findInst [file dirname $pin_name]]
         set box [$gate getBBox]
         set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco2_diode_[incr diodes]]
