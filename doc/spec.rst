@@ -1320,7 +1320,7 @@ slew of 38 ps. Their activity at full load is set by the gate above them.
      - 687
      - 0.66
      - 10.14
-     - 6.58
+     - 6.57
 
 The saving at buf_4 is the leaf's internal energy from the typical Liberty at its own load plus the parent's
 switching on the smaller input (14.6 uW for a leaf at full activity). The model reproduces the sign-off's internal
@@ -1387,7 +1387,7 @@ slows their own stage, then a leaf whose sinks arrive later than in release 1.1 
 further, one at a time, while their sinks' latest arrival stays at or before release 1.1's and their slew within
 150 ps. A ``buf_4`` does not keep the arrival on this tree. Every leaf at ``buf_4`` would move the mean arrival 20.5
 ps later (the median leaf 26 ps) and cost 0.050 ns of setup with the fill grounded, and every leaf at ``buf_8`` moves
-it 15.5 ps earlier. So the leaves give 4.55 mW at unchanged arrival, not the 6.58 mW of the table, and fall 0.69 mW
+it 15.5 ps earlier. So the leaves give 4.55 mW at unchanged arrival, not the 6.57 mW of the table, and fall 0.69 mW
 short of the 5.24 mW that the goal needs. The cause is the leaf's load: against 36 fF of pins and wire a ``buf_4``
 is 20 to 30 ps slower than a ``buf_16`` at the slow corner even with its siblings shrunk alongside.
 

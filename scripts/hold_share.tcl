@@ -8,7 +8,8 @@ read_db $layout
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Sum the logic cells, leaving out fill and diodes, and the buffers that hold repair named hold<N>
+# Sum the logic cells, leaving out fill and diodes, and the buffers that hold repair named hold<N> and that the
+# eco2 repair named eco2_hold_<mode>_<N>
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^(hold\d+|eco2_hold_\w+_\d+)$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
         dict incr hold_masters [$master getName]
