@@ -98,7 +98,7 @@ $(ECO2)/7_5_repair.odb: $(ECO2)/7_4_timing.done $(ECO2)/eco2_repair.key
 		spef=$(ECO2)/timing/signoff/parasitics/$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
 		MODE=$$mode CORNER=$$corner FROM_DB=$(ECO2)/7_5_repair.odb.part TO_DB=$(ECO2)/7_5_repair.odb.part SPEF=$$spef \
 			RESIZED=$(ECO2)/reports/resized.tsv BUILD=$(ECO2) $(OPENROAD) -log $(ECO2_LOGS)/7_5_repair_$${mode}_$$corner.log \
-			flow/eco2/repair.tcl > /dev/null || exit 1; \
+			flow/eco2/repair.tcl < /dev/null > /dev/null || exit 1; \
 		grep -E "^eco2_repair:" $(ECO2_LOGS)/7_5_repair_$${mode}_$$corner.log; \
 	done < $(ECO2)/timing/7_4_timing_misses.txt
 	@if [ -s $(ECO2)/timing/7_4_timing_misses.txt ]; then \

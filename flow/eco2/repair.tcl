@@ -41,35 +41,109 @@ proc touch {inst} {
     }
 }
 
-# Setup: give each downsized gate on a failing path its release 1.1 size back, in the width that it left to fillers
-set reverted 0
+# Grow a cell in place to a larger master over the fillers to its right, keeping its left edge, or tell whether it
+# would fit
+proc grow {inst master {try 0}} {
+    global eco_fillers eco_block
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [expr {$x0 + [[[ord::get_db] findMaster $master] getWidth]}]
+    set key [row_key $x0 [$box yMin]]
+    if {$key eq "" || ![dict exists $eco_fillers $key]} {
+        return 0
+    }
+    set end [$box xMax]
+    set covered {}
+    foreach filler [dict get $eco_fillers $key] {
+        if {$end < $x1 && [lindex $filler 0] == $end} {
+            lappend covered $filler
+            set end [lindex $filler 1]
+        }
+    }
+    if {$end < $x1 || $try} {
+        return [expr {$end >= $x1}]
+    }
+    set kept [lmap filler [dict get $eco_fillers $key] { expr {$filler in $covered ? [continue] : $filler} }]
+    foreach filler $covered {
+        odb::dbInst_destroy [$eco_block findInst [lindex $filler 2]]
+    }
+    if {$end > $x1} {
+        lappend kept {*}[fill_gap $key $x1 $end]
+    }
+    dict set eco_fillers $key [lsort -integer -index 0 $kept]
+    replace_cell [get_cells [$inst getName]] $master
+    $inst setLocation $x0 [$box yMin]
+    return 1
+}
+
+proc bigger {master} {
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master - base drive]} {
+        return ""
+    }
+    set next ${base}_[expr {$drive * 2}]
+    return [expr {[[ord::get_db] findMaster $next] ne "NULL" ? $next : ""}]
+}
+
+proc endpoint_slack {pin} {
+    sta::find_timing_cmd 0
+    return [get_property $pin slack_max]
+}
+
+# Setup: on each failing path, give the downsized gates their release 1.1 size back, then grow the gate whose next
+# size gains most, over the fillers beside it, until the path meets or no gate gains
+set held_names {^(clkbuf_|clkload|clk_|wire|max_length|spare_|u_pad_)}
+set held_masters {^sg13g2_(sdfrbp|sdfbbp|dfrbp|dllr|dlhr|dlhq|tie|slgcp|lgcp|antenna|fill|decap)}
 set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+set reverted 0
+set grown 0
 foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set cells {}
     foreach point [get_property $path points] {
         set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm eq "" || $iterm eq "NULL" || ![dict exists $resized [[$iterm getInst] getName]]} {
-            continue
+        if {$iterm ne "" && $iterm ne "NULL" && [$iterm isOutputSignal]} {
+            lappend cells [$iterm getInst]
         }
-        set inst [$iterm getInst]
-        set master [dict get $resized [$inst getName]]
-        if {[[$inst getMaster] getName] eq $master} {
-            continue
+    }
+    foreach inst $cells {
+        set name [$inst getName]
+        if {[dict exists $resized $name] && [[$inst getMaster] getName] ne [dict get $resized $name] &&
+                [grow $inst [dict get $resized $name]]} {
+            touch $inst
+            incr reverted
         }
-        set box [$inst getBBox]
-        set x1 [expr {[$box xMin] + [[[ord::get_db] findMaster $master] getWidth]}]
-        foreach filler [$block getInsts] {
-            set fill_box [$filler getBBox]
-            if {[string match eco2_fill_* [$filler getName]] && [$fill_box yMin] == [$box yMin] &&
-                    [$fill_box xMin] >= [$box xMax] && [$fill_box xMax] <= $x1} {
-                odb::dbInst_destroy $filler
+    }
+    for {set step 0} {$step < 6 && [endpoint_slack $endpoint] < 0} {incr step} {
+        set start [endpoint_slack $endpoint]
+        set best ""
+        set best_slack $start
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            set next [bigger $master]
+            if {$next eq "" || [regexp $held_names [$inst getName]] || [regexp $held_masters $master] ||
+                    ![grow $inst $next 1]} {
+                continue
+            }
+            replace_cell [get_cells [$inst getName]] $next
+            set slack [endpoint_slack $endpoint]
+            replace_cell [get_cells [$inst getName]] $master
+            if {$slack > $best_slack} {
+                set best $inst
+                set best_slack $slack
             }
         }
-        replace_cell [get_cells [$inst getName]] $master
-        touch $inst
-        incr reverted
+        if {$best eq ""} {
+            break
+        }
+        grow $best [bigger [[$best getMaster] getName]]
+        touch $best
+        incr grown
+        puts [format "eco2_repair: %s up to %s, %s from %.3f to %.3f ns" [$best getName] [[$best getMaster] getName] \
+            [get_full_name $endpoint] $start $best_slack]
     }
 }
-puts "eco2_repair: $mode at the $corner corner, [llength $paths] setup paths under 0, $reverted gates back to their size"
+puts "eco2_repair: $mode at the $corner corner, [llength $paths] setup paths under 0, $reverted gates back to their\
+    size, $grown grown"
 
 # Hold: delay each failing endpoint by a delay cell in the filler space nearest its pin
 set inserted 0
