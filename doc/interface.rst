@@ -392,6 +392,10 @@ The IDCODE holds the version in bits 31 to 28, the part number 0x5044 in bits 27
      - 0x25044001
      - a tie-high and a tie-low cell side by side per bit, the bit on the one that gives its value, so that one
        metal change flips it
+   * - 1.2
+     - 3 (0011)
+     - 0x35044001
+     - the same tie pairs, bit 0 moved from its tie-low to its tie-high cell by the metal change of release 1.2
 
 To tell the releases apart, read IDCODE (instruction 0001, 32 bits, selected after Test-Logic-Reset) and compare bits
 31 to 28. The other 28 bits are the same in every release.

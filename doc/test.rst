@@ -37,7 +37,8 @@ strobe it between then and the next rising edge. Every sequence below starts and
      - TDO returns the captured register, bit 0 first.
 
 A read of IDCODE (instruction 0001, 32 bits) is a quick check of the TAP connection, and its bits 31 to 28 tell you
-which release you test. Release 1.0 reads 0x15044001 and release 1.1 reads 0x25044001.
+which release you test. Release 1.0 reads 0x15044001, release 1.1 reads 0x25044001 and release 1.2 reads
+0x35044001.
 
 Pads in test mode
 -----------------
