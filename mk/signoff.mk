@@ -15,6 +15,7 @@ ECO2_CHECK_VARS := BUILD=$(ECO2) BASE_BUILD=$(ECO1_BASE) SIGNOFF_CONFIG=signoff/
 	SIGNOFF_OUT=build/signoff/pdet_eco2 SIM_SRC=$(ECO2)/src/tests/sims DESIGN_JSON=$(ECO2)/src/design.json
 OWN_CHECKS_VIEWS := $(filter views%,$(OWN_CHECKS_LAYOUT))
 OWN_CHECKS_BEFORE_VIEWS := $(filter-out views%,$(OWN_CHECKS_LAYOUT))
+OWN_CHECKS_FROZEN := check-frozen-cells check-frozen-cells-fault
 ECO2_SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff own-checks own-checks-eco1 own-checks-eco2 views-eco1 views-eco2
@@ -37,7 +38,7 @@ signoff: $(BUILD)/6_final.gds
 	[ $$eco2 -eq 0 ] || exit 1; \
 	signoff run signoff/pdet_eco2.toml -j $(THREADS) $(ECO2_SIGNOFF_ARGS) > build/own/signoff_eco2.log 2>&1 & eco2_pid=$$!; \
 	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_POWER) > build/own/own_checks_power.log 2>&1 & power_pid=$$!; \
-	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_BEFORE_VIEWS); own=$$?; \
+	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_BEFORE_VIEWS) $(OWN_CHECKS_FROZEN); own=$$?; \
 	wait $$eco2_pid; eco2=$$?; cat build/own/signoff_eco2.log; \
 	$(MAKE) --no-print-directory power-breakdown 2>&1 | tee build/own/power_breakdown.log; breakdown=$${PIPESTATUS[0]}; \
 	$(MAKE) --no-print-directory views $(ECO2_CHECK_VARS) 2>&1 | tee build/own/views.log; views=$${PIPESTATUS[0]}; \
@@ -59,7 +60,7 @@ views-eco1: $(ECO1)/6_final.gds
 	$(MAKE) --no-print-directory views $(ECO1_CHECK_VARS)
 
 own-checks-eco2: $(ECO2)/6_final.gds
-	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS)
+	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS) $(OWN_CHECKS_FROZEN)
 
 views-eco2: $(ECO2)/6_final.gds
 	$(MAKE) --no-print-directory views $(ECO2_CHECK_VARS)
