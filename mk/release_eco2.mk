@@ -16,7 +16,7 @@ $(call eco2_key,finish,flow/setup.tcl flow/libraries.tcl flow/eco1/finish.tcl sc
 
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO2)))
 
-.PHONY: eco2 power-breakdown
+.PHONY: eco2 power-breakdown resize-map
 
 eco2: $(ECO2)/6_final.gds
 
@@ -124,6 +124,10 @@ $(ECO2)/6_final.gds: $(ECO2)/7_5_repair.odb $(ECO2)/eco2_finish.key
 		klayout -n sg13g2 -zz -r scripts/fill_frontend.py -rd input=$(ECO2)/6_final.gds -rd output=$(ECO2)/6_final.gds \
 		> $(ECO2_LOGS)/7_6_fill.log 2>&1
 	@grep -E "^fill_frontend:" $(ECO2_LOGS)/7_6_fill.log
+
+# Picture of the resized cells for the run record
+resize-map: $(ECO2)/6_final.gds
+	$$PYTHON_EXE scripts/resize_map.py $(ECO2)/6_final.def $(ECO2)/reports/resized.tsv runs/pdet_eco2_resized.png
 
 # Break the full-load power of releases 1.1 and 1.2 down from their sign-off's power step and extraction
 POWER_BREAKDOWN := build/power_breakdown
