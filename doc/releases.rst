@@ -3,8 +3,9 @@ Releases
 
 A release of ``pdet`` is a commit on main together with the sign-off configuration that judges its layout. The
 repository carries no tags, so each release is named by its commit. Release 1.0 is built by the full flow from the
-frozen RTL. Release 1.1 is the ECO ``eco1`` on the final database of release 1.0, with its own configuration, and a
-chip tells you its release in the version bits of its IDCODE (:doc:`interface`, Test access port).
+frozen RTL. Release 1.1 is the ECO ``eco1`` on the final database of release 1.0, and release 1.2 the ECO ``eco2`` on
+the final database of release 1.1, each with its own configuration. A chip tells you its release in the version bits
+of its IDCODE (:doc:`interface`, Test access port).
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,17 @@ chip tells you its release in the version bits of its IDCODE (:doc:`interface`, 
      - Revision code in metal, version 2 in IDCODE. Clusters of spare cells for later metal-only changes. Made as
        ECO ``eco1`` on the final database of release 1.0, with the RTL and test changes as patches in
        ``eco/eco1/``.
+   * - 1.2
+     - RUN15_COMMIT
+     - ``signoff/pdet_eco2.toml``
+     - 15
+     - SIGNOFF OPEN with 28 checks passing, frozen among them (no cell of 1.1 moved). Own checks 14 of 14 on its
+       layout. Releases 1.0 and 1.1 judged in the same run: SIGNOFF OPEN, 29 and 30 passing.
+     - ``pdet_eco2:routing:top_layer``, the same tool row, and ``pdet_eco2:goals:cells_removed``, a tool row for which
+       ``make check-frozen-cells`` stands in
+     - Power recovery on the frozen placement, 45.97 mW at full load against 52.04 mW. Version 3 in IDCODE. Made as
+       ECO ``eco2`` on the final database of release 1.1, with the RTL and test changes as patches in ``eco/eco2/``
+       on top of eco1's.
 
 At commit 4a41e2b the specification row for a coefficient write during the receiver reset or BIST (:doc:`spec`,
 Each reset alone) was corrected to what the RTL of both releases does, and the bench checks it (design review D1).
@@ -58,4 +70,6 @@ To rebuild a release, clone the repository, check out the release's commit and r
 ``make signoff`` rebuilds every database of that commit from its sources, the ECOs included, and then runs the
 sign-off and the project's own checks. Release 1.1 builds its layout in ``build/pdet_eco1`` (``make eco1``) from the
 final database of release 1.0 in ``build/pdet``, and applies its patches to a copy of the sources with ``make
-eco1-src``.
+eco1-src``. Release 1.2 builds its layout in ``build/pdet_eco2`` (``make eco2``) from the final database of release
+1.1, and applies eco1's and eco2's patches to a copy of the sources with ``make eco2-src``. At a commit of release
+1.2 or later, ``make signoff`` judges all three releases and runs the own checks on the layout of release 1.2.

@@ -1220,9 +1220,22 @@ characterized at -55 C).
      - 46.401
      - 2.719
      - 5.9%
+   * - run 15 (release 1.2), typical
+     - 32.735
+     - 1.954
+     - 6.0%
+   * - run 15, slow
+     - 26.363
+     - 1.578
+     - 6.0%
+   * - run 15, fast
+     - 40.682
+     - 2.436
+     - 6.0%
 
-Leakage is 0.011 mW at the typical corner, 0.048 mW at the slow corner and 0.023 mW at the fast corner, so it barely
-moves the ratio. The corners differ because the cells' dynamic energy scales with voltage for idle and full load
+The power recovery of release 1.2 (below) lowers the standard-cell power at full load by 6.1 mW and in idle by
+0.3 mW, so the ratio rises from 5.9% to 6.0%. Leakage is 0.011 mW at the typical corner, 0.048 mW at the slow corner
+and 0.023 mW at the fast corner, so it barely moves the ratio. The corners differ because the cells' dynamic energy scales with voltage for idle and full load
 alike.
 
 In run 6 the free branch held about 1,060 flops, and each cost about 5 uW from its clock pin alone in idle. The
@@ -1238,8 +1251,8 @@ Power recovery
 Release 1.1 draws 52.04 mW at full load (run 14, sign-off ``power``, typical corner, workload activity). Release 1.2
 recovers power as an ECO, ``eco2``, on the frozen placement of release 1.1, and its goal is at most 46.8 mW, 10% less.
 Every other target keeps its limit. The breakdown below comes from the sign-off's per-instance power of run 14 and the
-clock tree as ``flow/eco2/tree.tcl`` reads it at the slow corner on release 1.1's extraction with its fill grounded
-(``scripts/power_breakdown.py``, excerpt in ``runs/power_recovery.rst``).
+clock tree as ``flow/eco2/tree.tcl`` reads it on the sign-off's extraction (``make power-breakdown``, excerpt in
+``runs/power_recovery.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1398,6 +1411,26 @@ which lowers the mean arrival and leaves the skew at 0.549 ns (slow corner, fill
 mode, where the ADC side runs on ``core_clk``, since functional mode would let the ADC side's gates go down on
 adc_clk's 208 ns and lose 2.6 ns of setup in capture mode. The expected figure is 45.66 mW in the estimate, about
 45.9 mW as the sign-off measures it, against the goal of 46.8 mW.
+
+Result
+^^^^^^
+
+Run 15 measured 45.97 mW at full load on release 1.2 (sign-off ``power``), 6.07 mW or 11.7% under release 1.1 and
+0.83 mW under the goal. The clock network fell from 19.69 to 13.79 mW, the logic from 7.55 to 7.42 mW and the
+registers from 16.87 to 16.82 mW, against an estimated saving of 6.11 mW. The budgets hold:
+
+- The mean ``core_clk`` arrival at the slow corner moved from 2.892 to 2.868 ns over all 4,556 clock pins with the
+  final fill grounded, and the sign-off's ``clock_arrival_core_clk`` from 2.705 to 2.681 ns. The ``rst_n`` bound to
+  the TAP's reset synchronizer reads +0.040 ns with the trial fill grounded, against +0.013 ns.
+- The worst clock pin slew at the typical corner is still the spare flop's, 138.8 ps.
+- The SRAM clock nets are as in release 1.1, and hold at the fast corner reads +0.028 ns against +0.010 ns.
+- Insertion is 2.498 ns and skew 0.405 ns (``make check-clock-tree``), against 2.538 and 0.445 ns.
+- No net is over a slew or load limit with the fill grounded (``make check-fill-timing``).
+
+Routing the resized cells moved the net of a fanout buffer in the metric unit and cost one path 49 ps (-0.018 ns with
+the fill grounded). The repair grew that buffer into the filler space beside it (``sg13g2_buf_1`` to ``buf_2``), and
+the signed-off setup slack is +0.157 ns, against release 1.1's +0.141 ns. ``runs/release_1_2.rst`` has the run and
+``runs/power_recovery.rst`` the breakdown after.
 
 Scan chains
 -----------

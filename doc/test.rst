@@ -403,7 +403,9 @@ sims-fault``, as ``make signoff`` ran them). Run 14 ran the same simulations, wi
 ``eco/eco1/test.patch``, on the final netlist of release 1.1 (``make own-checks-eco1``). Both read IDCODE 0x25044001,
 and the results equal those below: the same chains and bit counts, the same BIST status words and done times, the same
 counters, and the same failures of the fault cases (chain 3 losing 575 bits, seven chains losing 271 to 305 bits,
-``u_pkt_b1`` alone failing), in 45, 97, 88, 4 and 68 s for the five passing runs.
+``u_pkt_b1`` alone failing), in 45, 97, 88, 4 and 68 s for the five passing runs. Run 15 ran them again, with the testbenches of
+``eco/eco1/test.patch`` and ``eco/eco2/test.patch``, on the final netlist of release 1.2 (``make own-checks-eco2``).
+Both read IDCODE 0x35044001, and the other results equal those above.
 
 .. list-table::
    :header-rows: 1

@@ -47,6 +47,17 @@ toggle. The coverage check counts no point in it, and an exclusion that matches 
 written as a comment in ``signoff/pdet_eco1.toml``. Both netlist acceptance simulations read IDCODE 0x25044001 from
 the final netlist of release 1.1. CI runs the design, bench, coverage and mutant checks of ``pdet_eco1``.
 
+Release 1.2
+-----------
+
+Release 1.2 is judged on the patched sources of ``eco/eco1/`` and ``eco/eco2/`` (``make eco2-src``), whose bench
+expects IDCODE 0x35044001 and differs from release 1.1's in that one value. In run 15, ``signoff run
+signoff/pdet_eco2.toml`` passed the bench (12 of 12 and the white-box build), coverage (98.8% of lines and 98.2% of
+branches), mutants (30 of 30 and 19 of 20, the same survivor), ``gatesim``, ``equiv`` and ``rtl`` against the patched
+RTL. Both netlist acceptance simulations read IDCODE 0x35044001 from the final netlist of release 1.2. A copy of the
+test patch that keeps 0x25044001 fails the ``tap`` and ``resets`` runs against the RTL of release 1.2 (``IDCODE read
+0x35044001, expected 0x25044001``). CI runs the lock, design, bench, coverage and mutant checks of ``pdet_eco2``.
+
 Coefficient writes during resets
 --------------------------------
 

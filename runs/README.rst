@@ -167,9 +167,21 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - 0
      - 790,701 cells
      - :doc:`release_1_1`
+   * - 15
+     - ffcdab9 with ``eco/eco1`` and ``eco/eco2`` (release 1.2), clean clone
+     - ECO ``eco2`` on run 15's builds of releases 1.0 and 1.1, GDS, full sign-off of all three: OPEN on the tool
+       rows alone; release run of 1.2
+     - +0.032 before routing, -0.018 routed and +0.034 repaired, each with the fill grounded; +0.157
+       signed off
+     - 0.00
+     - +0.028
+     - 0
+     - 0
+     - 764,907 cells
+     - :doc:`release_1_2`
 
 Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode. The slack
-of runs 8 to 14 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
+of runs 8 to 15 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
 Runs 11 to 13 give the figure at global route, on the routed extraction before the ECO, and after it.
 
 The placed layout of run 13:
@@ -185,4 +197,10 @@ The routed layout of run 13, with its fill cells and the metal fill of the datab
 The spare clusters of release 1.1 (run 14) over its final layout, each with its 120 um reach (``make spare-map``):
 
 .. image:: pdet_eco1_spares.png
+   :width: 400
+
+The cells that release 1.2 (run 15) resized over its final layout: clock leaves in red, dummy loads of the tree in
+orange, logic gates in blue (``make resize-map``):
+
+.. image:: pdet_eco2_resized.png
    :width: 400

@@ -37,3 +37,22 @@ pdet_eco1,setup_slack_ns,0.141285
 pdet_eco1,synth_cells,41200
 pdet_eco1,timed_endpoints,34259
 pdet_eco1,wire_length_um,2.74493e+06
+pdet_eco2,bench_idle_end_ns,1.21741e+06
+pdet_eco2,bench_idle_start_ns,1.06741e+06
+pdet_eco2,bench_load_end_ns,2.49174e+06
+pdet_eco2,bench_load_start_ns,1.52521e+06
+pdet_eco2,bench_search_permille,1000
+pdet_eco2,cell_area_um2,764907
+pdet_eco2,core_area_um2,2.10691e+06
+pdet_eco2,die_area_um2,5.02208e+06
+pdet_eco2,excepted_endpoints,1150
+pdet_eco2,exceptions,31
+pdet_eco2,hold_slack_ns,0.028475
+pdet_eco2,max_delays_ns,148.68
+pdet_eco2,multicycles,14
+pdet_eco2,period_ns,8.68
+pdet_eco2,power_mw,45.9686
+pdet_eco2,setup_slack_ns,0.157003
+pdet_eco2,synth_cells,41200
+pdet_eco2,timed_endpoints,34259
+pdet_eco2,wire_length_um,2.75036e+06
