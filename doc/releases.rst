@@ -36,7 +36,7 @@ of its IDCODE (:doc:`interface`, Test access port).
        ECO ``eco1`` on the final database of release 1.0, with the RTL and test changes as patches in
        ``eco/eco1/``.
    * - 1.2
-     - RUN15_COMMIT
+     - c2b0208
      - ``signoff/pdet_eco2.toml``
      - 15
      - SIGNOFF OPEN with 28 checks passing, frozen among them (no cell of 1.1 moved). Own checks 14 of 14 on its
@@ -59,6 +59,12 @@ rules, and no input of a layout stage. The testbench is copied with the patched 
 synthesis of the change now waits only for its RTL and patches, so a testbench change no longer starts the change's
 stages again. The verdict of release 1.0 comes from a ``make signoff`` in a fresh clone of 56ab63c with the locked
 limits in place. It took 238 minutes on eight threads, 30 of them in the idle-power fault case.
+
+Run 15 built releases 1.0 and 1.1 at 89875ed and ran ``make signoff`` at d94b8ac in the same clone. Commit da87cf3,
+which adds the row ``pdet_eco2:goals:cells_removed`` and the own check that stands in for it, was brought into the
+clone before the sign-off of release 1.2 started, and that check ran after ``make signoff``. None of these commits
+differs from the release in an input of a stage. The release commit of 1.2, c2b0208, adds the run's records and
+documents to them, and the picture of the resized cells (``runs/release_1_2.rst``).
 
 To rebuild a release, clone the repository, check out the release's commit and run the sign-off:
 
