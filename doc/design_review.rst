@@ -276,7 +276,7 @@ on the final database of release 1.1 (:doc:`spec`, Power recovery).
        both corners on release 1.1's extraction with the fill grounded before any net is routed, the two reset bounds
        among the figures, and the stage times the routed result again.
      - The timing step of ``make eco2`` before routing and after it, sign-off slack in every mode,
-       ``make check-fill-timing`` and ``make check-clock-tree`` on the layout of release 1.2, and the mean arrival
+       ``make check-fill-timing`` and ``make check-clock-tree`` on the layout of release 1.2 (run 15), and the mean arrival
        before and after in the run record.
    * - P2
      - The goal rested on a register clock-pin slew of 0.065 ns from release 1.0, while release 1.1 reads 138.6 ps
@@ -291,7 +291,7 @@ on the final database of release 1.1 (:doc:`spec`, Power recovery).
        ``buf_16`` into 36 fF. The plan names the shortfall and makes it up with the dummy loads of the tree (1.43 mW)
        and the logic (0.13 mW).
      - The breakdown in :doc:`spec` (Power recovery) and ``runs/power_recovery.rst``, and sign-off ``power`` with the
-       ``power_mw`` goal of ``pdet_eco2``.
+       ``power_mw`` goal of ``pdet_eco2`` (run 15: 45.97 mW).
    * - P3
      - Allowing the SRAM clock pins a 150 ps slew raises the hold requirement of ``A_ADDR`` at the slow corner from
        0.831 ns to 0.913 ns, and of ``A_WEN``, ``A_REN`` and ``A_MEN`` by about 80 ps, on 154 address and control
@@ -299,7 +299,7 @@ on the final database of release 1.1 (:doc:`spec`, Power recovery).
      - high
      - The seven SRAM clock nets and their buffers keep their size, so the macro clock pins keep release 1.1's slew
        and arrival.
-     - Sign-off slack (hold at both corners) and electrical on the layout of release 1.2.
+     - Sign-off slack (hold at both corners) and electrical on the layout of release 1.2 (run 15).
    * - P4
      - Downsizing logic by setup slack alone picks the drivers of SRAM inputs, since the write pins are bound by hold
        and every cell before them has several ns of setup slack. Those nets carry at least 85 fF, about 9% more with
@@ -309,7 +309,7 @@ on the final database of release 1.1 (:doc:`spec`, Power recovery).
      - Logic keeps every net within 90% of its pins' slew and load limits at the slow corner with the fill grounded,
        no gate on a net into or out of a macro pin is resized, and the drive, load-drive, clock-drive and hold
        buffers and the SRAM output buffers stay as they are.
-     - Sign-off ``electrical`` and the electrical items of ``make check-fill-timing`` on the layout of release 1.2.
+     - Sign-off ``electrical`` and the electrical items of ``make check-fill-timing`` on the layout of release 1.2 (run 15).
 
 Hold buffers are 0.64% of the cell area in run 13 (``scripts/hold_share.tcl``), against the 8% limit and the 1.1% to
 3.2% first estimated for the SRAM inputs. Idle power, first estimated at about 18% of full load from the flops of
