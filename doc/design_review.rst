@@ -11,7 +11,9 @@ kit's rule deck and placement, and each of them changed the design. E1 to E5 com
 plan, which adds the revision code in metal and the spare cells as an ECO on the final database of release 1.0
 (:doc:`releases`). D1 came from a reading of the RTL against the specification after release 1.1, and it changed the
 documents only. P1 to P4 come from the review of the release 1.2 plan, which recovers power by resizing cells in place
-on the final database of release 1.1 (:doc:`spec`, Power recovery).
+on the final database of release 1.1 (:doc:`spec`, Power recovery). M1 to M5 come from the review of the release 1.3
+plan, which keeps a coefficient word at the start of a march by a change in metal alone on the final database of
+release 1.2 (:doc:`releases`, Release 1.3). Run 16, which covers most of them, is the release run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +312,61 @@ on the final database of release 1.1 (:doc:`spec`, Power recovery).
        no gate on a net into or out of a macro pin is resized, and the drive, load-drive, clock-drive and hold
        buffers and the SRAM output buffers stay as they are.
      - Sign-off ``electrical`` and the electrical items of ``make check-fill-timing`` on the layout of release 1.2 (run 15).
+   * - M1
+     - The routing of the earlier ECOs removes the whole wire of every changed net and routes it again, and the
+       detailed router moves neighbouring nets as well. Release 1.1 routed 736 nets and the frozen check counted
+       1,172 rerouted, release 1.2 routed 4,032 and it counted 4,466, with 21 antenna breaks on SRAM output nets that
+       the router had moved aside. In a metal-only change every moved net on Metal5 or Via4 breaks a held layer, and
+       a moved net that breaks the antenna rule cannot be mended, since no diode can be added.
+     - high
+     - Only the changed nets are routed, on Metal1 to Metal4, and the wiring of every other net is held. A net is
+       trimmed at its moved pins where that is shorter. The goal ``nets_rerouted`` is at most the number of nets that
+       the patch changes.
+     - The frozen figures of ``pdet_eco3`` and the layer comparison of the GDS of releases 1.2 and 1.3 (``make
+       check-mask-diff``) in run 16.
+   * - M2
+     - Release 1.1 joined spare ``SCE`` pins to nets of the scan-enable tree, and two tree buffers then broke the
+       antenna ratio on Metal4 (202 and 228 against 200). Jumpers alone mended neither, diodes did. A
+       ``sg13g2_nor2_1`` input has about 0.24 um2 of gate, so about 48 um2 of unprotected metal breaks it. A spare
+       whose inputs hang on long branches of the ``go`` and ``bist_en`` nets repeats that case with no diode to add.
+     - medium
+     - The spare's inputs join their nets beside the drivers in ``mbist``, from the nearest cluster, and the long new
+       net is driven by the spare buffer's output, so every long wire carries its driver's diffusion. Jumpers within
+       Metal1 to Metal4 take what is left, and a break that remains is reported.
+     - The sign-off antenna check of ``pdet_eco3`` in run 16.
+   * - M3
+     - A word whose fourth ``COEF_DATA`` word lands 4, 3 or 2 core edges before the march takes the SRAM ports is
+       written at once, and the march's first element then writes all 256 coefficient words within about 2.2 us. A
+       rule that every word must be read back by a search fails on a correct release 1.3 for those positions, and
+       for any abandoned march that has passed the word's address.
+     - medium
+     - The bench states the outcome for each position. Before the take the word is written (``COEF_BUSY`` 0 at the
+       next read, no ``COEF_DROP``) and then overwritten. From the take on it is held (``COEF_BUSY`` 1), written
+       after the hand-back and read back by a search.
+     - The case in the ``tap`` run of the patched bench of release 1.3, and ``make bench-march-edge-fault``, which
+       requires the case to fail on the RTL of release 1.2.
+   * - M4
+     - The lost word's fourth ``COEF_DATA`` word arrives two core edges after the Update-DR. A host that reads
+       ``COEF_BUSY`` 0 before a board test controller starts a march, and then sends its next word onto that edge,
+       still loses it, so checking ``COEF_BUSY`` first does not protect chips of versions 1 to 3.
+     - medium
+     - On chips of versions 1 to 3, reload the coefficient table after any march, and where one controller drives
+       both the TAP and SPI, send no coefficient word from the ``BIST_CTRL`` Update-DR until ``BIST_STATUS`` reads
+       done.
+     - No run, since these are rules for software and test programs: :doc:`integration` (Coefficients around a
+       march) and :doc:`test` (Memory BIST).
+   * - M5
+     - The fill of Activ, GatPoly and Metal1 to Metal5 is drawn in the GDS alone, so the frozen check's
+       ``base_layers`` and ``layers``, which compare databases, see none of it, and the earlier ECO stages draw it
+       again over the whole chip. Filler cells hold Activ, GatPoly, Cont, pSD and NWell, and the frozen comparison
+       leaves fillers out. A changed filler or a redrawn held fill shape passes every check, so a change of a held
+       mask would go unmeasured.
+     - medium
+     - The fill of release 1.2 is copied on every layer that the change does not touch, and drawn again on Metal1 to
+       Metal4 only where new wires need room. The GDS of releases 1.2 and 1.3 are compared layer by layer, every
+       layer that differs is listed, and every layer but Metal1 to Metal4 and Via1 to Via3 must be equal.
+     - ``make check-mask-diff`` in ``make signoff`` (run 16), and its fault target, which changes a filler and a
+       held fill shape and must see the check fail on each.
 
 Hold buffers are 0.64% of the cell area in run 13 (``scripts/hold_share.tcl``), against the 8% limit and the 1.1% to
 3.2% first estimated for the SRAM inputs. Idle power, first estimated at about 18% of full load from the flops of

@@ -339,6 +339,89 @@ scan enable, as the pad map shows. BIST needs only ``core_clk`` and the TAP. The
 you cannot test the board's connections to this chip with EXTEST. The sequences, pin timing and expected results are
 in :doc:`test`.
 
+Coefficients around a march
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The march writes every word of the coefficient SRAM, so your host software must load the coefficient table again
+after BIST and before it enables search. A word that the host sends while the march owns the SRAM ports is held
+and written when the march hands them back, and every further word in that time is dropped with ``COEF_DROP``
+(:doc:`interface`, Requests that meet).
+
+Chips of IDCODE versions 1 to 3 (releases 1.0 to 1.2) also lose a word whose fourth ``COEF_DATA`` word falls on the
+second core edge after the ``BIST_CTRL`` Update-DR that starts the march. ``COEF_BUSY`` reads 0 again and
+``COEF_DROP`` stays 0, but the word is never written. Read IDCODE to find the version, and on these chips keep to two
+rules:
+
+* Reload the whole coefficient table after any march, whether it completes or a TAP reset or another instruction
+  abandons it.
+* Send no coefficient word from the ``BIST_CTRL`` Update-DR until ``BIST_STATUS`` reads done, or until BIST mode has
+  ended if the march was abandoned.
+
+Reading ``COEF_BUSY`` before the Update-DR does not protect the word, because the lost word's last ``COEF_DATA``
+word arrives after the Update-DR. Where a board test controller drives the TAP and the host drives SPI, the host
+cannot see the Update-DR, so it must learn from the test controller that a march has run and then reload the table.
+Chips of version 4 (release 1.3) hold that word as any other word during the march.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of a final layout into the ``views`` folder beside it, and ``make signoff`` builds
+those of the latest release, in ``build/pdet_eco3/views/`` for release 1.3. It reads ``6_final.odb``,
+``6_final.gds`` and the SPEF that the last ``signoff run`` extracted from the same layout, so run it after the
+sign-off. If the SPEF is missing or older than ``6_final.odb``, ``make views`` stops and says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - View
+     - File
+     - Use
+   * - Layout with seal ring and fill, as signed off
+     - ``pdet_chip.gds``
+     - tape-out
+   * - Netlist with supply pins and every cell of the layout (fill, antenna diodes, pad spacers, corners, bond pads)
+     - ``pdet_chip_pg.v``
+     - LVS and package
+   * - Netlist without supply pins, fill, pad spacers, corners and bond pads
+     - ``pdet_chip.v``
+     - gate-level simulation, and STA with the SPEF
+   * - Abstract with each of the 64 bond pads as a pin shape (70 x 70 um on TopMetal2)
+     - ``pdet_chip.lef``
+     - placing the die at the next level
+   * - Timing model at each corner
+     - ``pdet_chip_slow_1p08V_125C.lib``, ``pdet_chip_typ_1p20V_25C.lib``, ``pdet_chip_fast_1p32V_m40C.lib``
+     - timing at the next level
+   * - Parasitics at each corner, as the sign-off extracted them
+     - ``pdet_chip_slow_1p08V_125C.spef``, ``pdet_chip_typ_1p20V_25C.spef``, ``pdet_chip_fast_1p32V_m40C.spef``
+     - STA of ``pdet_chip.v``
+   * - Constraints of each mode, with propagated clocks
+     - ``pdet_chip_func.sdc``, ``pdet_chip_shift.sdc``, ``pdet_chip_capture.sdc``, ``pdet_chip_bist.sdc``,
+       ``pdet_chip_tap.sdc``
+     - STA in each mode
+   * - Pad map
+     - ``pad_map.csv``
+     - package and board
+
+The timing models were written from ``constraints/func.sdc`` (as read, ``pdet_chip_func.sdc``), each in an OpenROAD
+session with only its own corner's Liberty and SPEF loaded. Every arc contains the 1 ns edge that the SDC sets at
+every input, the clock pins included, and the 5% derates. Don't add an input edge or a driving cell on the model's
+clock pins at the next level, or the pad's input edge is counted twice. The forwarded clock ``out_clk`` is a clock
+generated on its own port, so the model relates its arcs to ``out_clk`` itself, and OpenSTA reads them with warning
+STA-1212. Time the output bus against ``out_clk`` with ``pdet_chip.v``, the SPEF and ``pdet_chip_func.sdc`` instead.
+
+The simulation netlist keeps the antenna diodes, because the extraction's RC trees pass through their pins. In the
+SDC views, the SPI, interrupt and reset budgets refer to the register nearest the mean ``core_clk`` arrival over all
+three corners. The sign-off picks that register at each corner, so its reports can name a different one. Library
+cells carry a wildcard library, so that each SDC reads with any one corner loaded.
+
+``make views-check`` reads every view back. It times ``pdet_chip.v`` with the three SPEFs in each mode, checks that
+only port nets and clock load cells lack parasitics, that every supply pin of ``pdet_chip_pg.v`` is on a supply
+port, that the abstract and the three models have the same pins with an arc to every signal pin, and that the GDS
+has the top cell ``pdet_chip``, the seal ring, fill on nine layers and 64 bond pads. ``make views-check-fault``
+shows each check failing on a damaged copy: a moved bond pad, a SPEF cut after half its nets, an open supply pin, a
+model without ``tap_tdi`` and a GDS without its seal ring.
+
 What this release does not cover
 --------------------------------
 

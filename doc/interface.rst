@@ -396,6 +396,11 @@ The IDCODE holds the version in bits 31 to 28, the part number 0x5044 in bits 27
      - 3 (0011)
      - 0x35044001
      - the same tie pairs, bit 0 moved from its tie-low to its tie-high cell by the metal change of release 1.2
+   * - 1.3
+     - 4 (0100)
+     - 0x45044001
+     - the same tie pairs, bit 2 moved to its tie-high cell and bits 1 and 0 to their tie-low cells by the metal
+       change of release 1.3
 
 To tell the releases apart, read IDCODE (instruction 0001, 32 bits, selected after Test-Logic-Reset) and compare bits
 31 to 28. The other 28 bits are the same in every release.
@@ -407,7 +412,8 @@ mismatch. The bypass and status registers capture 0 in Capture-DR except where s
 The march writes every word of every SRAM, so the coefficients are lost after BIST, and you must load them again
 before search. The chip reset and the receiver reset keep them. You can load them in BIST mode once done reads 1, or
 after BIST mode ends. A word loaded while the march runs waits for its end and is then written, and a second word in
-that time is dropped (see Requests that meet).
+that time is dropped. Versions 1 to 3 lose a word that arrives on one core edge at the start of the march (see
+Requests that meet).
 
 After ``tap_trst_n`` or ``rst_n`` rises, the TAP leaves its reset on the second rising TCK edge, so keep TMS high
 for the first two TCK cycles.
@@ -444,10 +450,16 @@ Requests that meet
        word is held, with ``STATUS.COEF_BUSY`` at 1, until the march hands the ports back. That happens when the
        march is done, or when a TAP reset or an instruction other than ``BIST_CTRL`` and ``BIST_STATUS`` abandons
        it. The word is written two core cycles later, so it is kept after BIST. ``COEF_DROP`` stays 0.
-   * - Coefficient write whose fourth word falls on the second core edge after that Update-DR
+   * - Coefficient write whose fourth word falls on the second core edge after that Update-DR, IDCODE version 4
+     - The write would go out in the cycle in which the march takes the ports, so the word is held exactly as a word
+       one edge later: ``STATUS.COEF_BUSY`` reads 1, the word is written two core cycles after the march hands the
+       ports back, whether it ends or is abandoned, and ``COEF_DROP`` stays 0. A word one edge earlier is written at
+       once, and the march overwrites it if it reaches the word's address.
+   * - The same write, IDCODE versions 1 to 3
      - The write goes out in the cycle in which the march takes the ports, so the word is lost, with
        ``STATUS.COEF_BUSY`` back at 0 and no ``COEF_DROP``. A word one edge earlier is written and a word one edge
-       later is held. The march overwrites the coefficients anyway, so this matters only when it is abandoned.
+       later is held. The march overwrites the coefficients anyway, so the loss shows only when the march is
+       abandoned. :doc:`integration` (Coefficients around a march) gives the rules that avoid it.
    * - Coefficient write in BIST mode after the march has ended
      - The word is written at once, as during the receiver reset.
    * - A fourth ``COEF_DATA`` word while the previous word is still pending

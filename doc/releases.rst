@@ -3,9 +3,11 @@ Releases
 
 A release of ``pdet`` is a commit on main together with the sign-off configuration that judges its layout. The
 repository carries no tags, so each release is named by its commit. Release 1.0 is built by the full flow from the
-frozen RTL. Release 1.1 is the ECO ``eco1`` on the final database of release 1.0, and release 1.2 the ECO ``eco2`` on
-the final database of release 1.1, each with its own configuration. A chip tells you its release in the version bits
-of its IDCODE (:doc:`interface`, Test access port).
+RTL frozen at commit ffcdab9. Every later release is an ECO on the final database of the release before it, with its
+RTL and test changes as patches in ``eco/`` that make applies to a copy of the sources, and a configuration of its
+own with the same locked limits, a ``[frozen]`` table and its own goals. The frozen design's RTL, constraints and
+flow scripts stay as they are, so ``make`` still builds release 1.0's database. A chip tells you its release in the
+version bits of its IDCODE (:doc:`interface`, Test access port).
 
 .. list-table::
    :header-rows: 1
@@ -47,24 +49,236 @@ of its IDCODE (:doc:`interface`, Test access port).
        ECO ``eco2`` on the final database of release 1.1, with the RTL and test changes as patches in ``eco/eco2/``
        on top of eco1's.
 
+No release is signed off, since only ``SIGNOFF PASS`` is. A release run allows nothing open, so ``signoff run
+--release`` cannot pass while the tool rows below stand. It ended ``SIGNOFF FAIL`` on the routing row alone on
+release 1.0 (run 13) and was not run on releases 1.1 and 1.2.
+
+Release 1.0
+-----------
+
+From a fresh clone with an empty build folder, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` gave the figures of
+run 13, and ``make views`` then built and read back every hand-off view. The layout stages of run 13 ran at commit
+cdbf3de, and its sign-off, views and own checks at commit 1303f4b. Neither commit differs from the release in any
+input of a layout stage, and the release adds only documents and run records. ``signoff run signoff/pdet.toml
+--record`` ended ``SIGNOFF OPEN`` and ``signoff run signoff/pdet.toml --release`` ended ``SIGNOFF FAIL``, both on the
+routing row alone.
+
+A later ``make signoff THREADS=8`` from a fresh clone of 56ab63c, with the locked limits beside it, gave the figures
+again: ``SIGNOFF OPEN`` with 29 checks passing, lock and record among them, and 12 of 12 own checks, in 238 minutes,
+30 of them in the idle-power fault case. The verdict in the table comes from that run.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the design after freeze as an ECO script on the frozen database of release 1.0, with the RTL and
+test changes as patches in ``eco/eco1/`` that ``make eco1-src`` applies to a copy of the sources, and its own
+configuration, ``signoff/pdet_eco1.toml``, with the goal of no moved cell. ``make`` still builds release 1.0's database
+in ``build/pdet``, byte for byte equal to run 13's. :doc:`spec` (Spare cells, Revision code) gives the plan of the
+spare cells and the revision code, and :doc:`design_review` the findings E1 to E5.
+
+``make eco1`` runs from ``build/pdet/6_final.odb``. It synthesizes the patched RTL and finds the registers whose next
+state changed (``flow/eco1/changed.py``, by structure, simulation and SAT): ``dr_shift`` bits 28 and 29 of the TAP,
+and bits 30 and 31, which now read their ties. It copies their fan-in cones into the database (``flow/eco1/logic.tcl``,
+46 cells), places the change beside the cells that it drives and the spare clusters in filler space only
+(``flow/eco1/spares.tcl``, ``flow/eco1/place.tcl``; ``make spare-map`` marks the 89 clusters and the 120 um reach of
+each in ``runs/pdet_eco1_spares.png``), routes the 736 changed nets incrementally and mends antenna
+breaks with diodes in filler space. It then extracts with the trial fill grounded, times every mode one corner a
+session, and draws the finishing fill with the GDS and seal ring.
+
+Run 14 is the release run: one ``make signoff THREADS=8 ECO1_SIGNOFF_ARGS=--record`` in a fresh clone with an empty
+build folder, which rebuilt release 1.0, judged it, built the change, judged and recorded it, built the views of the
+change and ran the own checks on its layout. It did not go through in one invocation. It was stopped once by a stop
+signal meant for another process while the change was being extracted, and once its timing stage failed on a figure
+of its own session (the SDC picked its reference register before the extraction was read), which commit 999b930
+corrected. Each time ``make signoff`` was started again in the same clone, and make reused the stages whose inputs
+had not changed (``runs/release_1_1.rst``).
+
+Run 14 built release 1.0 at 56ab63c, the change at 6cf1cb3, and its timing, finishing, sign-off, views and own checks
+at 999b930. None of these commits differs from the release in an input of a stage. The release commit, 96273b8, adds
+the run's records and documents to 999b930. The commits after it change documents, the testbench, CI and make rules,
+and no input of a layout stage. The testbench is copied with the patched sources, and the synthesis of the change
+waits only for its RTL and patches, so a testbench change no longer starts the change's stages again.
+
 At commit 4a41e2b the specification row for a coefficient write during the receiver reset or BIST (:doc:`spec`,
 Each reset alone) was corrected to what the RTL of both releases does, and the bench checks it (design review D1).
 The chip of release 1.0 and of release 1.1 is unchanged.
 
-Run 13 built the layout stages at cdbf3de and ran the sign-off at 1303f4b. Run 14 built release 1.0 at 56ab63c, the
-change at 6cf1cb3 and its timing, finishing, sign-off, views and own checks at 999b930. None of these commits
-differs from the release in an input of a stage (``runs/release_1_1.rst``). The release commit of 1.1, 96273b8, adds
-the run's records and documents to 999b930. The commits after it change documents, the testbench, CI and make
-rules, and no input of a layout stage. The testbench is copied with the patched sources of release 1.1, and the
-synthesis of the change now waits only for its RTL and patches, so a testbench change no longer starts the change's
-stages again. The verdict of release 1.0 comes from a ``make signoff`` in a fresh clone of 56ab63c with the locked
-limits in place. It took 238 minutes on eight threads, 30 of them in the idle-power fault case.
+Release 1.2
+-----------
 
-Run 15 built releases 1.0 and 1.1 at 89875ed and ran ``make signoff`` at d94b8ac in the same clone. Commit da87cf3,
-which adds the row ``pdet_eco2:goals:cells_removed`` and the own check that stands in for it, was brought into the
-clone before the sign-off of release 1.2 started, and that check ran after ``make signoff``. None of these commits
-differs from the release in an input of a stage. The release commit of 1.2, c2b0208, adds the run's records and
-documents to them, and the picture of the resized cells (``runs/release_1_2.rst``).
+Release 1.2 recovers power as a late ECO on the frozen placement of release 1.1. Its patches in ``eco/eco2/`` apply on
+top of eco1's (``make eco2-src``), and ``signoff/pdet_eco2.toml`` judges it with a ``[frozen]`` table from release
+1.1's final database and the goals of no moved cell, no removed cell and at most 46.8 mW. The testbench is locked for
+this change, so the workload that gives the power figure, the idle activity and the acceptance simulations are those
+of release 1.1. :doc:`spec` (Power recovery) breaks the power of release 1.1 down and gives the plan and its budgets,
+and :doc:`design_review` the findings P1 to P4.
+
+``make eco2`` runs from ``build/pdet_eco1/6_final.odb`` into ``build/pdet_eco2``:
+
+#. the extraction of release 1.1 with its fill grounded;
+#. the clock leaves sized by their sinks' arrival and the tree's dummy loads taken to drive 1, in functional mode;
+#. the logic downsized with 0.3 ns of setup margin and every net within 90% of its limits, in capture mode;
+#. IDCODE bit 28 (version bit 0) moved to its tie-high cell, version 3;
+#. timing in every mode at both corners on release 1.1's extraction, before anything is routed;
+#. incremental routing of the nets on resized cells and antenna diodes in filler space, in up to three rounds;
+#. extraction with the trial fill grounded, timing in every mode, and repair of a mode that misses by growing gates
+   over the fillers beside them or by delay cells in filler space;
+#. the finishing fill with the GDS and seal ring.
+
+No cell of release 1.1 moves or goes. It resized 669 clock leaves, 301 dummy loads and 1,262 logic gates in place, and
+grew one gate on a path that routing had slowed into the filler space beside it. ``runs/release_1_2.rst`` gives what
+development on run 14's layout found and how each was answered, and ``runs/power_recovery.rst`` the power before and
+after.
+
+Run 15 is the release run. A fresh clone of 89875ed built releases 1.0 and 1.1 (``make eco1``, 118 minutes), and
+``make signoff THREADS=8`` then ran at d94b8ac in the same clone in 92 minutes: ``make eco2`` (51) beside the
+sign-offs of releases 1.0 (43) and 1.1 (45), the sign-off of release 1.2 (32) beside its own checks (40, the
+idle-power cases the longest), and the power breakdown, the views and their read-back (9). ``signoff run
+signoff/pdet_eco2.toml --record`` ended ``SIGNOFF OPEN`` with 28 checks passing, and ``signoff/pdet_eco1.toml`` and
+``signoff/pdet.toml`` ended ``SIGNOFF OPEN`` with 30 and 29. Commit da87cf3, which adds the row
+``pdet_eco2:goals:cells_removed`` and the check that stands in for it, was brought into the clone before the sign-off
+of release 1.2 started, and that check ran after ``make signoff``. None of these commits differs from the release in
+an input of a stage. The release commit, c2b0208, adds the run's records and documents to them, and the picture of
+the resized cells (``runs/pdet_eco2_resized.png``, ``make resize-map``).
+
+Further figures of release 1.2, all from run 15: 41,200 cells with buffers and ties
+against 41,140 of logic, 4,466 nets routed again, 60.7% utilization (release 1.1 61.9%, with larger cells), 2,750 mm
+of wire on Metal2 to Metal5, the fill timed as 430,856 boxes of the GDS on VSS, density of Activ 42.1%, GatPoly 20.3%
+and Metal1 to Metal5 39.6% to 45.1%, 6 lockup latches (unchanged, since the spares are not stitched), no hold buffer
+added by the ECO, and idle power at 6.0% of full load at the slow and fast corners as well. The mean clock arrival
+was budgeted at release 1.1's 2.705 ns in the sign-off and 2.892 ns over every clock pin with the fill grounded
+(sign-off ``clocks``, ``flow/eco2/tree.tcl``). The sign-off's ``equiv`` and ``rtl`` ran against the patched RTL and
+its synthesis, and both acceptance simulations read IDCODE 0x35044001 on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 14)
+     - Release 1.2 (run 15)
+   * - Setup, func and bist, slow corner
+     - +0.141 ns
+     - +0.157 ns
+   * - Hold, worst (shift, fast corner)
+     - +0.010 ns
+     - +0.028 ns
+   * - Setup with the fill grounded
+     - +0.013 ns
+     - +0.034 ns
+   * - Insertion and skew, slow corner
+     - 2.538 ns and 0.445 ns
+     - 2.498 ns and 0.405 ns
+   * - Power at full load, of which clock
+     - 52.04 mW, 19.69 mW
+     - 45.97 mW, 13.79 mW
+   * - Static IR drop
+     - 0.33%
+     - 0.31%
+   * - Idle power, typical corner
+     - 5.9%
+     - 6.0%
+
+``runs/release_1_2.rst`` (Every target against run 14) compares every other target.
+
+Release 1.3
+-----------
+
+Every earlier release loses a coefficient word whose fourth ``COEF_DATA`` word falls on the second core edge after
+the ``BIST_CTRL`` Update-DR that starts a march. ``STATUS.COEF_BUSY`` reads 0 again and ``COEF_DROP`` stays 0, but
+the word is never written (:doc:`interface`, Requests that meet). In ``rtl/corr_seq.v`` the sequencer decides
+``write_go`` on the old value of ``bist_en`` in the cycle in which ``mbist`` raises ``go``. The write then goes out on
+the edge on which the coefficient SRAM switches to its BIST port, and ``coef_wr_ack`` clears the pending word in
+``regs`` although nothing was written.
+
+Release 1.3 holds that word as the march holds a word one edge later. In ``eco/eco3/rtl.patch``, applied on eco2's
+patched copy (``make eco3-src``), ``write_go`` takes ``~(bist_go | bist_en)`` where it took ``~bist_en``, and
+``bist_go`` is the ``go`` of ``mbist``, the D input of ``u_core.u_mbist.clr_reg``. The D input of ``en_reg`` would not
+do, because it falls one cycle before the hand-back and would write the held word one cycle early. The patch also
+sets IDCODE version 4 (0x45044001).
+
+The change is made in metal from the spare cells of release 1.1 alone. Spare gates of the cluster nearest ``mbist`` form
+``go | bist_en``, and the cluster's spare ``sg13g2_buf_8`` drives the result on one new net to the ``write_go`` gate in
+the sequencer (``u_core.u_array.u_seq._10_``, a ``sg13g2_nor3_2`` about 800 um away), whose input leaves the ``bist_en``
+tree. The spare inputs join their nets beside their drivers in ``mbist``, so the one long new wire is driven by the
+buffer, whose output diffusion protects it against antenna charge, because no diode can be added in metal. Version 4
+(0100) moves the connections of version bits 2, 1 and 0 between the cells of their tie pairs. No cell is added, moved,
+removed or resized, and only the changed nets are routed again, on Metal1 to Metal4, with every other net's wiring held.
+The fill of release 1.2 is kept on every layer that the change does not touch and drawn again on Metal1 to Metal4 only
+where the new wires need room, and the fillers stay.
+
+The layout is built in ``build/pdet_eco3`` from the final database of release 1.2 and judged by
+``signoff/pdet_eco3.toml``. :doc:`design_review` gives the findings M1 to M5 of the plan and what covers each. Beside
+the sign-off, ``make check-mask-diff`` compares the GDS of releases 1.2 and 1.3 layer by layer and requires every
+layer but Metal1 to Metal4 and Via1 to Via3 to be equal, and ``make bench-march-edge-fault`` requires the bench case
+that places the fourth word on each core edge around the march start to fail on the RTL of release 1.2. Run 16 is
+the release run of release 1.3. Chips of releases 1.0 to 1.2 keep the fault, and :doc:`integration` and :doc:`test`
+give the rules that avoid it.
+
+Open rows
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Open row
+     - Reason
+   * - ``pdet:routing:top_layer``, ``pdet_eco1:routing:top_layer``, ``pdet_eco2:routing:top_layer``
+     - A fault of the tool. The routing check counts a port pin above Metal5 as signal routing, and every one of the
+       44 signal ports of this chip is its bond pad on TopMetal2, so the check fails however the core is routed.
+       ``make check-top-layer`` (``scripts/top_layer.py``) stands in and passes: every signal and clock wire, via
+       and special wire stays on Metal1 to Metal5, and a port pin above Metal5 must lie on a bond pad of its own
+       net.
+   * - ``pdet_eco2:goals:cells_removed``
+     - A fault of the tool. The frozen check counts a cell with no connected pin as removed (it reads 1), and the
+       revision change leaves the tie-low cell of version bit 0 placed but unconnected, as the specification asks.
+       ``make check-frozen-cells`` stands in: every cell of release 1.1 stands where it stood, in release 1.2.
+
+Building and judging the releases
+---------------------------------
+
+``make signoff`` builds release 1.0 from a clean checkout to the GDS in ``build/pdet`` and runs ``signoff run
+signoff/pdet.toml`` (five modes at three corners) while ``make eco1`` builds release 1.1 in ``build/pdet_eco1``. Each
+later release is built while the one before is judged, and the latest is judged beside the project's own checks on its
+layout. ``SIGNOFF_ARGS=--record`` renews release 1.0's rows of ``runs/signoff.csv``, and ``ECO1_SIGNOFF_ARGS`` and the
+like pass flags to the sign-off of each ECO. At the commits of release 1.2, the sign-off of release 1.2 gets
+``--record`` unless ``ECO2_SIGNOFF_ARGS`` replaces it. After that sign-off, ``make signoff`` breaks the power of
+releases 1.1 and 1.2 down (``make power-breakdown``, into ``build/power_breakdown``), builds the hand-off views of
+release 1.2 in ``build/pdet_eco2/views/`` (``make views-eco2``) and reads them back.
+
+The own checks are the scan shift, BIST and four-state reset simulations of the final netlist and their faults
+(``make sims`` and ``make sims-fault``), core clock insertion and skew, hold-buffer share, TopMetal2 spacing and the
+signal layers (``make check-layout``, each with a fault target), density of the filled GDS (``make
+check-fill-density``), timing with the metal fill grounded (``make check-fill-timing``), idle power against full load
+at the three corners (``make idle-power``), the read-back of every view (``make views-check``) and, from release 1.2,
+every cell of the previous release in place (``make check-frozen-cells``). ``make own-checks``, ``make
+own-checks-eco1`` and ``make own-checks-eco2`` run them on one release's layout. The own checks of an ECO layout take
+the layout folder in ``BUILD``, the base flow in ``BASE_BUILD``, and the patched testbenches and design in
+``SIM_SRC`` and ``DESIGN_JSON``, which ``mk/signoff.mk`` sets.
+
+The flow stages of release 1.0 are ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make route``,
+``make eco`` (timing repair on the sign-off's extraction, one mode a round), ``make drive`` and ``make hold``
+(buffers after drivers over a limit, and delay ahead of the SRAM inputs that then miss hold) and ``make finish``
+(fill, seal ring and GDS). The ECO, drive and hold stages extract their database with a trial of the finishing
+stage's metal fill on the ground net (``scripts/fill_extract.sh``). They repair setup and loads on that extraction at
+the slow corner, and hold on the extraction without fill at the fast corner. Each stage writes a database in
+``build/pdet`` and runs again only when the content of its inputs changes. ``make picture`` draws the placed layout
+and ``make vectors`` writes the test vectors.
+
+CI judges the configuration of every release on the patched sources of that release, side by side on a share of the
+cores each: ``pdet`` and ``pdet_eco2`` with ``--only lock,design,bench,coverage,mutants`` and ``pdet_eco1`` with
+``--only design,bench,coverage,mutants``. It runs no check that reads a netlist or a layout (``gatesim`` to
+``record`` in ``signoff help checks``), since an ECO's layout takes hours to build, and it does not synthesize the
+patched RTL, since no check in CI reads that netlist. ``signoff run --early`` and the floorplan check run on the
+placement of release 1.0 alone, which every ECO keeps. ``make check-floorplan-fault`` must see the floorplan check
+fail on a moved macro, and ``make check-pad-map-fault`` the pad-map check fail on swapped pads. ``make
+bench-coef-fault`` builds the bench on a copy of the RTL whose coefficient write waits for the end of the receiver
+reset and requires the ``regs`` and ``bist`` runs to fail on it. On a clean clone with an empty ``HOME``, CI took
+616 s (13 steps passing) at commit aea5f69.
+
+Rebuilding a release
+--------------------
 
 To rebuild a release, clone the repository, check out the release's commit and run the sign-off:
 
@@ -77,5 +291,6 @@ To rebuild a release, clone the repository, check out the release's commit and r
 sign-off and the project's own checks. Release 1.1 builds its layout in ``build/pdet_eco1`` (``make eco1``) from the
 final database of release 1.0 in ``build/pdet``, and applies its patches to a copy of the sources with ``make
 eco1-src``. Release 1.2 builds its layout in ``build/pdet_eco2`` (``make eco2``) from the final database of release
-1.1, and applies eco1's and eco2's patches to a copy of the sources with ``make eco2-src``. At a commit of release
-1.2 or later, ``make signoff`` judges all three releases and runs the own checks on the layout of release 1.2.
+1.1, and applies eco1's and eco2's patches to a copy of the sources with ``make eco2-src``. At a release's commit,
+``make signoff`` judges that release and every one before it, and runs the own checks on the layout of that
+release.

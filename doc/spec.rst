@@ -1023,7 +1023,8 @@ one ``sg13g2_tiehi`` (``u_verN_hi``) and one ``sg13g2_tielo`` (``u_verN_lo``) pl
 is on the cell that gives its value. A later revision flips a bit by moving one Metal1 or via connection from one
 cell of the pair to the other. Release 1.0 has version 1, fixed in logic. Release 1.1 has version 2 (0010), with bit 1
 on ``u_ver1_hi`` and bits 0, 2 and 3 on the tie-low cells. Release 1.2 has version 3 (0011), with bit 0 moved to
-``u_ver0_hi``. :doc:`interface` gives the full code of each release.
+``u_ver0_hi``. Release 1.3 has version 4 (0100), with bits 0 and 1 on their tie-low cells and bit 2 on ``u_ver2_hi``.
+:doc:`interface` gives the full code of each release.
 
 The ECO places the pairs itself, after the tie repair of the base flow, which would give every load its own tie and
 break the pairs. The next state of ``u_core.u_tap.dr_shift`` bits 28 and 29 changes with the version, and bits 30 and

@@ -37,8 +37,8 @@ strobe it between then and the next rising edge. Every sequence below starts and
      - TDO returns the captured register, bit 0 first.
 
 A read of IDCODE (instruction 0001, 32 bits) is a quick check of the TAP connection, and its bits 31 to 28 tell you
-which release you test. Release 1.0 reads 0x15044001, release 1.1 reads 0x25044001 and release 1.2 reads
-0x35044001.
+which release you test. Release 1.0 reads 0x15044001, release 1.1 reads 0x25044001, release 1.2 reads 0x35044001 and
+release 1.3 reads 0x45044001. The other 28 bits are the same in every release.
 
 Pads in test mode
 -----------------
@@ -211,8 +211,8 @@ Instance names are under ``u_core`` and end in ``_reg`` in the netlist.
 Spare cells
 -----------
 
-Release 1.1 adds clusters of spare cells for later metal-only changes (:doc:`spec`, Spare cells). Their outputs are
-unconnected, so no pattern can observe them. The spare flops are not in the chains, because the
+Release 1.1 adds clusters of spare cells for later metal-only changes (:doc:`spec`, Spare cells). The outputs of
+the unused ones are unconnected, so no pattern can observe them. The spare flops are not in the chains, because the
 chains of release 1.0 are frozen, and their ``SCE`` and ``SCD`` pins are tied low. Leave the cells below out of the
 fault list, or count them as untested, when you compute coverage. ``NN`` is the cluster number and ``K`` counts the
 cells of one kind in a cluster.
@@ -232,18 +232,24 @@ cells of one kind in a cluster.
      - 89
    * - spare combinational cells
      - every other ``spare_cNN_<cell>_K``
-     - 961
+     - 961 up to release 1.2, 956 from release 1.3
    * - clock leaf buffers that drive only spares, ``sg13g2_buf_16``
      - ``spare_cNN_clock``
      - 70
 
 The counts come from run 14, the release run of release 1.1. The flow writes the counts of the run you test to
-``build/pdet_eco1/reports/spares.txt``, one ``added`` line per cell type, where ``sg13g2_buf_16`` counts the clock
-leaf buffers. The two antenna diodes of the change (``eco1_diode_1`` and ``eco1_diode_2``) and the four gates that
-the change left without load (``u_core.u_tap._165_``, ``_183_``, ``_185_`` and ``_193_``, whose outputs are open) are
-untested as well. The spare flops sit on
-leaves of the ``core_clk`` tree with their reset off, so in every mode they load the 0 on their tied data input. The
-tie cells of the spares (``spare_cNN_tielo_K`` and ``spare_cNN_tiehi_K``) hold constants and are not test targets.
+``build/pdet_eco1/reports/spares.txt``, one ``added`` line per cell type, where ``sg13g2_buf_16`` counts the clock leaf
+buffers. The two antenna diodes of release 1.1 (``eco1_diode_1`` and ``eco1_diode_2``) and the four gates that its
+change left without load (``u_core.u_tap._165_``, ``_183_``, ``_185_`` and ``_193_``, whose outputs are open) are
+untested as well. The spare flops sit on leaves of the ``core_clk`` tree with their reset off, so in every mode they
+load the 0 on their tied data input. The tie cells of the spares (``spare_cNN_tielo_K`` and ``spare_cNN_tiehi_K``) hold
+constants and are not test targets.
+
+Release 1.3 puts five spare gates of cluster c38, the cluster nearest ``mbist``, to use: ``spare_c38_inv_1_1``,
+``spare_c38_nand2_1_1``, ``spare_c38_nand2_1_2``, ``spare_c38_o21ai_1_1`` and ``spare_c38_buf_8_1`` (:doc:`releases`,
+Release 1.3). From then on they drive the coefficient write gate of the correlator sequencer and can be observed
+through the chains like any other logic cell, so they leave the list. The tie-low cell ``spare_c38_tielo_3``, whose
+only load was the inverter, drives nothing from then on.
 
 The revision code has eight tie cells, one tie-high and one tie-low for each of the four version bits. The IDCODE
 read tests the four that drive a version bit. The other cell of each pair drives nothing until a later revision
@@ -340,6 +346,14 @@ Every status other than 0xFF with done at 1 fails the die.
 The march overwrites every SRAM, the coefficients included. After BIST the receiver restarts as after a reset, so
 load the coefficients again before search.
 
+A test program that loads coefficients over SPI around a march must keep two rules on chips of IDCODE versions 1 to
+3 (releases 1.0 to 1.2), which lose a word whose fourth ``COEF_DATA`` word falls on the second core edge after the
+``BIST_CTRL`` Update-DR of step 3. Reload the whole coefficient table after any march, completed or abandoned, and
+send no coefficient word from that Update-DR until ``BIST_STATUS`` reads done, or until BIST mode has ended if the
+march was abandoned. Reading ``COEF_BUSY`` before the Update-DR does not protect the word, because the lost word
+arrives after it. Chips of version 4 hold that word until the march hands the SRAM ports back, as they hold any word
+sent during the march (:doc:`interface`, Requests that meet).
+
 Simulations
 -----------
 
@@ -384,9 +398,12 @@ failure.
        of ``u_pkt_b1`` is tied low at its pin register, and only the ``u_pkt_b1`` pass bit may read 0. The TAP's
        test mode register loses its reset, and the netlist run must fail while the RTL run passes.
 
-For release 1.1 both acceptance simulations read IDCODE and require the code of that release. The test patch
-(``eco/eco1/test.patch``) changes the code that the scan shift expects and adds the read to the BIST simulation.
-``make eco1-src`` applies it, with the RTL patch, to a copy of the sources in ``build/pdet_eco1/src``.
+From release 1.1 both acceptance simulations read IDCODE and require the code of the release. The test patch of
+release 1.1 (``eco/eco1/test.patch``) changes the code that the scan shift expects and adds the read to the BIST
+simulation. ``make eco1-src`` applies it, with the RTL patch, to a copy of the sources in ``build/pdet_eco1/src``.
+The test patches of the later releases change the expected code again, to 0x35044001 (``eco/eco2/test.patch``) and
+0x45044001 (``eco/eco3/test.patch``), and ``make eco2-src`` and ``make eco3-src`` apply them on top of the earlier
+patches.
 
 The standard cells are simulated with models that Yosys writes from the kit's Liberty. The kit's Verilog models
 change a flop's output in the same time step as its clock edge, so in a run without delays a bit that crosses from

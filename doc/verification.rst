@@ -58,6 +58,22 @@ RTL. Both netlist acceptance simulations read IDCODE 0x35044001 from the final n
 test patch that keeps 0x25044001 fails the ``tap`` and ``resets`` runs against the RTL of release 1.2 (``IDCODE read
 0x35044001, expected 0x25044001``). CI runs the lock, design, bench, coverage and mutant checks of ``pdet_eco2``.
 
+Release 1.3
+-----------
+
+Release 1.3 is judged on the patched sources of ``eco/eco1/``, ``eco/eco2/`` and ``eco/eco3/`` (``make eco3-src``),
+whose bench expects IDCODE 0x45044001. Its test patch adds a case and removes or loosens nothing. The case runs at the
+end of the ``tap`` run, from a chip reset after the TAP checks, because the locked limits allow the bench at most 12
+runs and the ``bist`` run has no room for 2.2 ms more under its 6 ms watchdog, while the ``tap`` run ends after 0.2 ms.
+The case places the fourth ``COEF_DATA`` word on each core edge from four before to four after the edge on which the
+march takes the SRAM ports, with a march that completes, one that a TAP reset abandons and one that another
+instruction abandons. A word before the take must be written at once (``COEF_BUSY`` 0 at the next read, no
+``COEF_DROP``), and the march then overwrites it if it reaches the word's address. A word from the take on must be
+held (``COEF_BUSY`` 1), written after the hand-back and read back by a search whose result depends on it. The
+bench's rule that a march start loses every word stays for the words that the march overwrites. ``make
+bench-march-edge-fault`` builds that bench on the RTL of release 1.2, requires the case to fail there on its own
+check and to pass on the RTL of release 1.3, and CI runs it.
+
 Coefficient writes during resets
 --------------------------------
 
@@ -129,11 +145,13 @@ Known weaknesses
 * A packet that the ADC stop ends after its ``out_clk`` has started but before the first falling edge sends no word,
   as :doc:`interface` (Output bus) says. The ``fast_adc`` run accepts such a packet among its outcomes, with
   ``PKT_TRUNC``, but does not count the ``out_clk`` cycles that it makes without a word.
-* A coefficient word whose fourth ``COEF_DATA`` word falls on the second core edge after the Update-DR that starts
-  a march is lost without ``COEF_DROP`` (:doc:`interface`, Requests that meet). A simulation of the RTL outside the
-  bench showed it. No bench run places a word in that cycle.
-* No run abandons a march that holds a coefficient word by an instruction (only by the TAP reset), or writes a
-  coefficient word in BIST mode with ``SEARCH_EN`` at 1.
+* In IDCODE versions 1 to 3 (releases 1.0 to 1.2), a coefficient word whose fourth ``COEF_DATA`` word falls on the
+  second core edge after the Update-DR that starts a march is lost without ``COEF_DROP`` (:doc:`interface`,
+  Requests that meet). A simulation of the RTL outside the bench showed it, and the bench of those releases places
+  no word in that cycle. Version 4 (release 1.3) fixes it, and its bench checks that edge (Release 1.3 above).
+  :doc:`integration` gives the rules that avoid the loss on the earlier chips.
+* Up to release 1.2, no run abandons a march that holds a coefficient word by an instruction (only by the TAP
+  reset). No run writes a coefficient word in BIST mode with ``SEARCH_EN`` at 1.
 * The two core cycles from a coefficient word to its SRAM write cannot be seen at the pins. The runs check that
   ``COEF_BUSY`` reads 0 at the next read, and the step of ``regs`` that lands in the first core cycle after a
   receiver reset rests on the RTL's timing as simulated, not on a check.

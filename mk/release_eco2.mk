@@ -153,17 +153,25 @@ endif
 # Every cell of release 1.1 in place in release 1.2, read from both DEFs. It stands in for the frozen check's
 # cells_removed, which counts a cell without connections as removed (signoff/pending).
 FROZEN_START ?= $(ECO2_BASE)/6_final.def
+FROZEN_ARGS ?=
+FROZEN_NETS ?=
 
 .PHONY: check-frozen-cells check-frozen-cells-fault
 
 check-frozen-cells: $(FINAL_GDS)
-	python3 scripts/frozen_cells.py $(FROZEN_START) $(BUILD)/6_final.def
+	python3 scripts/frozen_cells.py $(FROZEN_START) $(BUILD)/6_final.def $(FROZEN_ARGS)
 
 # The check must fail a copy of the final DEF without the tie-low cell of version bit 0
 check-frozen-cells-fault: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/checks
 	@awk '/^COMPONENTS/ { $$2 = $$2 - 1 } !/ u_core\.u_tap\.u_rev\.u_ver0_lo / { print }' $(BUILD)/6_final.def \
 		> $(BUILD)/checks/frozen_cells_fault.def
-	@if python3 scripts/frozen_cells.py $(FROZEN_START) $(BUILD)/checks/frozen_cells_fault.def; then \
+	@if python3 scripts/frozen_cells.py $(FROZEN_START) $(BUILD)/checks/frozen_cells_fault.def $(FROZEN_ARGS); then \
 		echo "check-frozen-cells-fault: FAIL, the check passed a removed cell"; exit 1; fi
 	@echo "check-frozen-cells-fault: PASS, the check caught the removed cell"
+	@if [ -n "$(FROZEN_NETS)" ]; then \
+		head -n 1 $(FROZEN_NETS) > $(BUILD)/checks/frozen_nets_fault.txt; \
+		if python3 scripts/frozen_cells.py $(FROZEN_START) $(BUILD)/6_final.def $(FROZEN_ARGS) \
+				--changed-nets $(BUILD)/checks/frozen_nets_fault.txt; then \
+			echo "check-frozen-cells-fault: FAIL, the check passed nets changed without being listed"; exit 1; fi; \
+		echo "check-frozen-cells-fault: PASS, the check caught the nets left off the list"; fi

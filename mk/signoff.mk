@@ -1,4 +1,4 @@
-# Full sign-off of releases 1.0, 1.1 and 1.2, then the project's own checks on the layout of release 1.2
+# Full sign-off of releases 1.0 to 1.3, then the project's own checks on the layout of release 1.3
 
 OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault idle-power-view-fault check-fill-density \
 	check-fill-density-fault \
@@ -7,46 +7,59 @@ OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault idle-powe
 OWN_CHECKS_POWER := $(filter idle-power%,$(OWN_CHECKS))
 OWN_CHECKS_LAYOUT := $(filter-out idle-power%,$(OWN_CHECKS))
 
-# Settings of the own checks and views on the layouts of eco1 and eco2. The base flow's tree stage stays the one
-# that the fault targets plant their faults in.
+# Settings of the own checks and views on the layouts of the ECOs. The base flow's tree stage stays the one that the
+# fault targets plant their faults in.
 ECO1_CHECK_VARS := BUILD=$(ECO1) BASE_BUILD=$(ECO1_BASE) SIGNOFF_CONFIG=signoff/pdet_eco1.toml \
 	SIGNOFF_OUT=build/signoff/pdet_eco1 SIM_SRC=$(ECO1)/src/tests/sims DESIGN_JSON=$(ECO1)/src/design.json
 ECO2_CHECK_VARS := BUILD=$(ECO2) BASE_BUILD=$(ECO1_BASE) SIGNOFF_CONFIG=signoff/pdet_eco2.toml \
 	SIGNOFF_OUT=build/signoff/pdet_eco2 SIM_SRC=$(ECO2)/src/tests/sims DESIGN_JSON=$(ECO2)/src/design.json
+ECO3_CHECK_VARS := BUILD=$(ECO3) BASE_BUILD=$(ECO1_BASE) SIGNOFF_CONFIG=signoff/pdet_eco3.toml \
+	SIGNOFF_OUT=build/signoff/pdet_eco3 SIM_SRC=$(ECO3)/src/tests/sims DESIGN_JSON=$(ECO3)/src/design.json \
+	FROZEN_START=$(ECO3_BASE)/6_final.def FROZEN_NETS=$(ECO3)/reports/changed_nets.txt \
+	FROZEN_ARGS="--metal-only --changed-nets $(ECO3)/reports/changed_nets.txt"
 OWN_CHECKS_VIEWS := $(filter views%,$(OWN_CHECKS_LAYOUT))
 OWN_CHECKS_BEFORE_VIEWS := $(filter-out views%,$(OWN_CHECKS_LAYOUT))
 OWN_CHECKS_FROZEN := check-frozen-cells check-frozen-cells-fault
-ECO2_SIGNOFF_ARGS ?= --record
+OWN_CHECKS_MASKS := check-mask-diff check-mask-diff-fault
+ECO3_SIGNOFF_ARGS ?= --record
+EARLIER_JOBS ?= 4
 
-.PHONY: signoff own-checks own-checks-eco1 own-checks-eco2 views-eco1 views-eco2
+.PHONY: signoff own-checks own-checks-eco1 own-checks-eco2 own-checks-eco3 views-eco1 views-eco2 views-eco3
 
 # Run the recipe in bash for PIPESTATUS, which the default shell lacks
 signoff: private SHELL := /bin/bash
 
-# Judge each release while the next is built: release 1.0 while eco1 and eco2 are built, release 1.1 while eco2 is
-# built. Then judge release 1.2 beside its own checks, break the power of releases 1.1 and 1.2 down, and build the
-# hand-off views of release 1.2 from the extraction that its sign-off timed before the checks that read them.
+# Judge each release while the next is built: release 1.0 while eco1 is built, release 1.1 while eco2 is built,
+# release 1.2 while eco3 is built. Then judge release 1.3 beside its own checks and the mask comparison, and build
+# its hand-off views from the extraction that its sign-off timed before the checks that read them.
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p build/own
-	signoff run signoff/pdet.toml -D build=$(BUILD) -j 6 $(SIGNOFF_ARGS) > build/own/signoff.log 2>&1 & base_pid=$$!; \
+	signoff run signoff/pdet.toml -D build=$(BUILD) -j $(EARLIER_JOBS) $(SIGNOFF_ARGS) > build/own/signoff.log 2>&1 & \
+		base_pid=$$!; \
 	$(MAKE) --no-print-directory eco1 2>&1 | tee build/own/eco1.log; eco1=$${PIPESTATUS[0]}; \
 	[ $$eco1 -eq 0 ] || { wait $$base_pid; exit 1; }; \
-	signoff run signoff/pdet_eco1.toml -j 6 $(ECO1_SIGNOFF_ARGS) > build/own/signoff_eco1.log 2>&1 & eco1_pid=$$!; \
+	signoff run signoff/pdet_eco1.toml -j $(EARLIER_JOBS) $(ECO1_SIGNOFF_ARGS) > build/own/signoff_eco1.log 2>&1 & \
+		eco1_pid=$$!; \
 	$(MAKE) --no-print-directory eco2 2>&1 | tee build/own/eco2.log; eco2=$${PIPESTATUS[0]}; \
+	[ $$eco2 -eq 0 ] || { wait $$base_pid $$eco1_pid; exit 1; }; \
+	signoff run signoff/pdet_eco2.toml -j $(EARLIER_JOBS) $(ECO2_SIGNOFF_ARGS) > build/own/signoff_eco2.log 2>&1 & \
+		eco2_pid=$$!; \
+	$(MAKE) --no-print-directory eco3 2>&1 | tee build/own/eco3.log; eco3=$${PIPESTATUS[0]}; \
 	wait $$base_pid; base=$$?; grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" build/own/signoff.log; \
 	wait $$eco1_pid; eco1=$$?; grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" build/own/signoff_eco1.log; \
-	[ $$eco2 -eq 0 ] || exit 1; \
-	signoff run signoff/pdet_eco2.toml -j $(THREADS) $(ECO2_SIGNOFF_ARGS) > build/own/signoff_eco2.log 2>&1 & eco2_pid=$$!; \
-	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_POWER) > build/own/own_checks_power.log 2>&1 & power_pid=$$!; \
-	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_BEFORE_VIEWS) $(OWN_CHECKS_FROZEN); own=$$?; \
-	wait $$eco2_pid; eco2=$$?; cat build/own/signoff_eco2.log; \
-	$(MAKE) --no-print-directory power-breakdown 2>&1 | tee build/own/power_breakdown.log; breakdown=$${PIPESTATUS[0]}; \
-	$(MAKE) --no-print-directory views $(ECO2_CHECK_VARS) 2>&1 | tee build/own/views.log; views=$${PIPESTATUS[0]}; \
-	$(ECO2_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_VIEWS); own_views=$$?; \
+	wait $$eco2_pid; eco2=$$?; grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" build/own/signoff_eco2.log; \
+	[ $$eco3 -eq 0 ] || exit 1; \
+	signoff run signoff/pdet_eco3.toml -j $(THREADS) $(ECO3_SIGNOFF_ARGS) > build/own/signoff_eco3.log 2>&1 & eco3_pid=$$!; \
+	$(ECO3_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_POWER) > build/own/own_checks_power.log 2>&1 & power_pid=$$!; \
+	$(ECO3_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_BEFORE_VIEWS) $(OWN_CHECKS_FROZEN) $(OWN_CHECKS_MASKS); \
+		own=$$?; \
+	wait $$eco3_pid; eco3=$$?; cat build/own/signoff_eco3.log; \
+	$(MAKE) --no-print-directory views $(ECO3_CHECK_VARS) 2>&1 | tee build/own/views.log; views=$${PIPESTATUS[0]}; \
+	$(ECO3_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_VIEWS); own_views=$$?; \
 	wait $$power_pid; power=$$?; cat build/own/own_checks_power.log; \
-	echo "signoff: pdet $$base, pdet_eco1 $$eco1, pdet_eco2 $$eco2, power breakdown $$breakdown, views $$views," \
+	echo "signoff: pdet $$base, pdet_eco1 $$eco1, pdet_eco2 $$eco2, pdet_eco3 $$eco3, views $$views," \
 		"own checks $$own, $$own_views and $$power (0 is a pass)"; \
-	[ $$base -eq 0 ] && [ $$eco1 -eq 0 ] && [ $$eco2 -eq 0 ] && [ $$breakdown -eq 0 ] && [ $$views -eq 0 ] && \
+	[ $$base -eq 0 ] && [ $$eco1 -eq 0 ] && [ $$eco2 -eq 0 ] && [ $$eco3 -eq 0 ] && [ $$views -eq 0 ] && \
 		[ $$own -eq 0 ] && [ $$own_views -eq 0 ] && [ $$power -eq 0 ]
 
 # Own checks on either layout
@@ -64,3 +77,9 @@ own-checks-eco2: $(ECO2)/6_final.gds
 
 views-eco2: $(ECO2)/6_final.gds
 	$(MAKE) --no-print-directory views $(ECO2_CHECK_VARS)
+
+own-checks-eco3: $(ECO3)/6_final.gds
+	$(ECO3_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS) $(OWN_CHECKS_FROZEN) $(OWN_CHECKS_MASKS)
+
+views-eco3: $(ECO3)/6_final.gds
+	$(MAKE) --no-print-directory views $(ECO3_CHECK_VARS)

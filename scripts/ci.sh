@@ -52,24 +52,30 @@ signoff_step() {
 step vectors python3 model/gen_vectors.py --check
 step eco1_sources make eco1-src
 step eco2_sources make eco2-src
+step eco3_sources make eco3-src
 
-# Judge the three configurations side by side, since their mutant runs take most of the time. With THREADS=8 each
-# takes five jobs, one for each of the 15 cores of the CI machine.
-jobs=$(( threads > 1 ? (2 * threads - 1) / 3 : 1 ))
+# Judge the four configurations side by side, since their mutant runs take most of the time. With THREADS=8 each
+# takes four jobs, about one for each of the 15 cores of the CI machine.
+jobs=$(( threads > 1 ? threads / 2 : 1 ))
 begin_step function signoff_step run signoff/pdet.toml --only "$function_checks" --out build/ci/function -j "$jobs"
 begin_step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench,coverage,mutants \
   --out build/ci/eco1_function -j "$jobs"
 begin_step eco2_function signoff_step run signoff/pdet_eco2.toml --only lock,design,bench,coverage,mutants \
   --out build/ci/eco2_function -j "$jobs"
+begin_step eco3_function signoff_step run signoff/pdet_eco3.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/eco3_function -j "$jobs"
 end_step function
 end_step eco1_function
 end_step eco2_function
+end_step eco3_function
 
-# Build the bench fault beside the placement, whose make finds every stage key already written
+# Build the bench faults beside the placement, whose make finds every stage key already written
 begin_step flow make ci-flow THREADS="$threads"
 begin_step bench_coef_fault make bench-coef-fault
+begin_step bench_march_edge_fault make bench-march-edge-fault
 end_step flow
 end_step bench_coef_fault
+end_step bench_march_edge_fault
 
 step early signoff_step run signoff/pdet.toml --early build/pdet/3_place.odb --out build/ci/early -j "$threads"
 step floorplan make check-floorplan THREADS="$threads"
@@ -78,7 +84,8 @@ step pad_map make check-pad-map THREADS="$threads"
 step pad_map_fault make check-pad-map-fault THREADS="$threads"
 
 # Show the verdicts
-grep -h "^SIGNOFF" build/ci/function.log build/ci/eco1_function.log build/ci/eco2_function.log build/ci/early.log \
+grep -h "^SIGNOFF" build/ci/function.log build/ci/eco1_function.log build/ci/eco2_function.log \
+  build/ci/eco3_function.log build/ci/early.log \
   2>/dev/null || true
 [ -z "$failures" ] || echo "ci: failed steps:$failures"
 echo "$passed passed, $failed failed"

@@ -7,6 +7,7 @@ import openroad
 
 D = odb.dbWireDecoder
 STARTS = (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE)
+WIRE_RECT = 14
 
 
 def fail(message):
@@ -15,32 +16,46 @@ def fail(message):
 
 
 def decode(wire):
+    """Every operation of a wire, with each patch's offsets read from the wire's data, which the decoder's own
+    getRect cannot return to Python"""
+    rects = [index for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == WIRE_RECT]
+    tech = wire.getBlock().getDb().getTech()
     ops = []
+    layer = None
+    last = None
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     while True:
         code = decoder.next()
         if code == D.END_DECODE:
+            if rects:
+                fail(f"{wire.getNet().getName()} has {len(rects)} patches that the decoder did not reach")
             return ops
         op = {"code": code, "id": decoder.getJunctionId()}
         if code in STARTS:
-            op["layer"] = decoder.getLayer().getName()
+            layer = decoder.getLayer().getName()
+            op["layer"] = layer
             op["type"] = decoder.getWireType()
             if code != D.PATH:
                 op["junction"] = decoder.getJunctionValue()
         elif code == D.POINT:
             op["point"] = tuple(decoder.getPoint())
+            last = op["point"][:2]
         elif code == D.POINT_EXT:
             op["point"] = tuple(decoder.getPoint_ext())
-        elif code == D.TECH_VIA:
-            op["via"] = decoder.getTechVia().getName()
-        elif code == D.VIA:
-            op["block_via"] = decoder.getVia().getName()
+            last = op["point"][:2]
+        elif code in (D.TECH_VIA, D.VIA):
+            via = decoder.getTechVia() if code == D.TECH_VIA else decoder.getVia()
+            op["via" if code == D.TECH_VIA else "block_via"] = via.getName()
+            bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+            layer = top if layer == bottom else bottom
         elif code == D.RECT:
-            shape = odb.dbShape()
-            wire.getShape(op["id"], shape)
-            box = shape.getBox()
-            op["rect"] = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            if not rects:
+                fail(f"{wire.getNet().getName()} has more patches than its data holds")
+            index = rects.pop(0)
+            delta = tuple(wire.getData(index + offset) for offset in range(4))
+            op["delta"] = delta
+            op["rect_box"] = (layer, last[0] + delta[0], last[1] + delta[1], last[0] + delta[2], last[1] + delta[3])
         elif code == D.ITERM:
             iterm = decoder.getITerm()
             op["iterm"] = (iterm.getInst().getName(), iterm.getMTerm().getName())
@@ -69,7 +84,6 @@ def encode(net, ops):
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     ids = {}
-    last = None
     for op in ops:
         code = op["code"]
         if code in STARTS:
@@ -84,7 +98,6 @@ def encode(net, ops):
                 encoder.newPathVirtualWire(ids[op["junction"]], layer, op["type"])
         elif code in (D.POINT, D.POINT_EXT):
             ids[op["id"]] = encoder.addPoint(*op["point"])
-            last = op["point"][:2]
         elif code == D.TECH_VIA:
             ids[op["id"]] = encoder.addTechVia(tech.findVia(op["via"]))
         elif code == D.VIA:
@@ -93,8 +106,7 @@ def encode(net, ops):
                 fail(f"via {op['block_via']} of {net.getName()} is not in the design")
             ids[op["id"]] = encoder.addVia(via)
         elif code == D.RECT:
-            x1, y1, x2, y2 = op["rect"]
-            encoder.addRect(x1 - last[0], y1 - last[1], x2 - last[0], y2 - last[1])
+            encoder.addRect(*op["delta"])
         elif code == D.ITERM:
             inst = block.findInst(op["iterm"][0])
             iterm = inst.findITerm(op["iterm"][1]) if inst else None
@@ -150,7 +162,8 @@ def trim(net, lost):
     shapes = shapes_by_id(wire)
     boxes = []
     for path in paths:
-        boxes.append([box for op in path for box in shapes.get(op["id"], [])])
+        boxes.append([box for op in path if "rect_box" not in op for box in shapes.get(op["id"], [])] +
+                     [op["rect_box"] for op in path if "rect_box" in op])
     if any(op["code"] != D.PATH for path in paths for op in path[:1]):
         fail(f"{net.getName()} has branch paths, which the trim does not follow")
     terminals = [box for iterm in net.getITerms() for box in pin_boxes(iterm)]
@@ -285,6 +298,12 @@ def hold(args):
                         odb.dbSBox.create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
                                           "NONE")
                     boxes += 1
+            for op in decode(wire):
+                if "rect_box" in op:
+                    layer, x1, y1, x2, y2 = op["rect_box"]
+                    odb.dbSBox.create(swire, block.getDb().getTech().findLayer(layer), min(x1, x2), min(y1, y2),
+                                      max(x1, x2), max(y1, y2), "NONE")
+                    boxes += 1
             odb.dbWire.destroy(wire)
         net.setSpecial()
         held += 1
@@ -335,10 +354,11 @@ def splice(args):
     new_boxes = {}
     for name in (line.strip() for line in open(args.route_list)):
         if name:
-            for boxes in shapes_by_id(block.findNet(name).getWire()).values():
-                for box in boxes:
-                    if box[0] in spacing:
-                        new_boxes.setdefault(box[0], []).append(box)
+            wire = block.findNet(name).getWire()
+            rects = [op["rect_box"] for op in decode(wire) if "rect_box" in op]
+            for box in [box for boxes in shapes_by_id(wire).values() for box in boxes] + rects:
+                if box[0] in spacing:
+                    new_boxes.setdefault(box[0], []).append(box)
     cleared = {}
     for fill in list(block.getFills()):
         layer = fill.getTechLayer().getName()
