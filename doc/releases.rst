@@ -197,10 +197,15 @@ patched copy (``make eco3-src``), ``write_go`` takes ``~(bist_go | bist_en)`` wh
 do, because it falls one cycle before the hand-back and would write the held word one cycle early. The patch also
 sets IDCODE version 4 (0x45044001).
 
-The change is made in metal from the spare cells of release 1.1 alone. Spare gates of the cluster nearest ``mbist`` form
-``go | bist_en``, and the cluster's spare ``sg13g2_buf_8`` drives the result on one new net to the ``write_go`` gate in
-the sequencer (``u_core.u_array.u_seq._10_``, a ``sg13g2_nor3_2`` about 800 um away), whose input leaves the ``bist_en``
-tree. The spare inputs join their nets beside their drivers in ``mbist``, so the one long new wire is driven by the
+The change is made in metal from five spare cells of release 1.1, all in cluster c38, the cluster nearest
+``mbist``. The RTL's ``go`` is the output of an inverter that drives nine loads, and arrives 1.2 ns after
+``bist_en``, which the write_go cone of the sequencer cannot spare (0.6 ns short at the slow corner). The spares
+therefore take ``go | bist_en`` from the three inputs of the nand3 ahead of that inverter: an ``o21ai`` of ``not a``
+(spare ``inv_1``), ``not (b and c)`` (spare ``nand2``) and ``not bist_en`` (the second spare ``nand2``, its other
+input on the cluster's tie-high). The cluster's ``sg13g2_buf_8`` drives the result on one new net to the write_go
+gate in the sequencer (``u_core.u_array.u_seq._10_``, a ``sg13g2_nor3_2`` 790 um away), on its fastest input, whose
+former net moves to the input that ``bist_en`` leaves. The equivalence check proves the result against the patched
+RTL. The spare inputs join their nets beside their drivers in ``mbist``, so the one long new wire is driven by the
 buffer, whose output diffusion protects it against antenna charge, because no diode can be added in metal. Version 4
 (0100) moves the connections of version bits 2, 1 and 0 between the cells of their tie pairs. No cell is added, moved,
 removed or resized, and only the changed nets are routed again, on Metal1 to Metal4, with every other net's wiring held.

@@ -56,3 +56,22 @@ pdet_eco2,setup_slack_ns,0.157003
 pdet_eco2,synth_cells,41200
 pdet_eco2,timed_endpoints,34259
 pdet_eco2,wire_length_um,2.75036e+06
+pdet_eco3,bench_idle_end_ns,1.21741e+06
+pdet_eco3,bench_idle_start_ns,1.06741e+06
+pdet_eco3,bench_load_end_ns,2.49174e+06
+pdet_eco3,bench_load_start_ns,1.52521e+06
+pdet_eco3,bench_search_permille,1000
+pdet_eco3,cell_area_um2,764907
+pdet_eco3,core_area_um2,2.10691e+06
+pdet_eco3,die_area_um2,5.02208e+06
+pdet_eco3,excepted_endpoints,1150
+pdet_eco3,exceptions,31
+pdet_eco3,hold_slack_ns,0.028475
+pdet_eco3,max_delays_ns,148.68
+pdet_eco3,multicycles,14
+pdet_eco3,period_ns,8.68
+pdet_eco3,power_mw,45.9695
+pdet_eco3,setup_slack_ns,0.157003
+pdet_eco3,synth_cells,41195
+pdet_eco3,timed_endpoints,34259
+pdet_eco3,wire_length_um,2.75156e+06
