@@ -48,10 +48,22 @@ version bits of its IDCODE (:doc:`interface`, Test access port).
      - Power recovery on the frozen placement, 45.97 mW at full load against 52.04 mW. Version 3 in IDCODE. Made as
        ECO ``eco2`` on the final database of release 1.1, with the RTL and test changes as patches in ``eco/eco2/``
        on top of eco1's.
+   * - 1.3
+     - the commit that records run 16
+     - ``signoff/pdet_eco3.toml``
+     - 16
+     - SIGNOFF OPEN with 28 checks passing, frozen among them (placement, base layers and Metal5 to TopMetal2
+       unchanged). Own checks 16 of 16 on its layout. Releases 1.0, 1.1 and 1.2 judged in the same run: SIGNOFF
+       OPEN, 29, 30 and 29 passing.
+     - ``pdet_eco3:routing:top_layer``, the same tool row, and ``pdet_eco3:goals:cells_added``, ``cells_removed``
+       and ``nets_rerouted``, tool rows for which ``make check-frozen-cells`` stands in
+     - Keeps the coefficient word that the start of a march lost, in metal alone on five spare cells. Version 4 in
+       IDCODE. Made as ECO ``eco3`` on the final database of release 1.2, with the RTL and test changes as patches
+       in ``eco/eco3/`` on top of eco2's.
 
 No release is signed off, since only ``SIGNOFF PASS`` is. A release run allows nothing open, so ``signoff run
 --release`` cannot pass while the tool rows below stand. It ended ``SIGNOFF FAIL`` on the routing row alone on
-release 1.0 (run 13) and was not run on releases 1.1 and 1.2.
+release 1.0 (run 13) and was not run on releases 1.1 to 1.3.
 
 Release 1.0
 -----------
@@ -217,7 +229,12 @@ The layout is built in ``build/pdet_eco3`` from the final database of release 1.
 the sign-off, ``make check-mask-diff`` compares the GDS of releases 1.2 and 1.3 layer by layer and requires every
 layer but Metal1 to Metal4 and Via1 to Via3 to be equal, and ``make bench-march-edge-fault`` requires the bench case
 that places the fourth word on each core edge around the march start to fail on the RTL of release 1.2. Run 16 is
-the release run of release 1.3. Chips of releases 1.0 to 1.2 keep the fault, and :doc:`integration` and :doc:`test`
+the release run of release 1.3 (``runs/release_1_3.rst``). It rebuilt releases 1.0 to 1.2 byte for byte, built
+release 1.3 in 12 minutes and judged all four in 245 minutes. The sign-off of release 1.3 ended ``SIGNOFF OPEN`` with
+28 checks passing, frozen among them (placement, base layers and Metal5 to TopMetal2 unchanged), open only on tool
+rows. The own checks passed 16 of 16, the GDS differs from release 1.2's on Metal1 to Metal4 and Via1 to Via3 alone,
+and every target keeps release 1.2's figure (setup +0.157 ns, hold +0.028 ns, 45.97 mW). Chips of releases 1.0 to 1.2
+keep the fault, and :doc:`integration` and :doc:`test`
 give the rules that avoid it.
 
 Open rows
@@ -229,7 +246,8 @@ Open rows
 
    * - Open row
      - Reason
-   * - ``pdet:routing:top_layer``, ``pdet_eco1:routing:top_layer``, ``pdet_eco2:routing:top_layer``
+   * - ``pdet:routing:top_layer``, ``pdet_eco1:routing:top_layer``, ``pdet_eco2:routing:top_layer``,
+       ``pdet_eco3:routing:top_layer``
      - A fault of the tool. The routing check counts a port pin above Metal5 as signal routing, and every one of the
        44 signal ports of this chip is its bond pad on TopMetal2, so the check fails however the core is routed.
        ``make check-top-layer`` (``scripts/top_layer.py``) stands in and passes: every signal and clock wire, via
@@ -239,6 +257,15 @@ Open rows
      - A fault of the tool. The frozen check counts a cell with no connected pin as removed (it reads 1), and the
        revision change leaves the tie-low cell of version bit 0 placed but unconnected, as the specification asks.
        ``make check-frozen-cells`` stands in: every cell of release 1.1 stands where it stood, in release 1.2.
+   * - ``pdet_eco3:goals:cells_added``, ``pdet_eco3:goals:cells_removed``
+     - A fault of the tool, the same as above. The revision change moves version bits 0, 1 and 2 onto the tie cells
+       of their pairs that release 1.2 left unconnected, so the check reads 3 added and 3 removed, while placement
+       reads 0 changes. ``make check-frozen-cells``, in its metal-only mode, stands in: no cell of release 1.2 added,
+       moved, resized or removed, fillers included.
+   * - ``pdet_eco3:goals:nets_rerouted``
+     - The frozen check reads 20 where the DEFs of releases 1.2 and 1.3 differ in the wiring of exactly the 19 nets
+       that the patch changes, the only other difference being 5 database fill shapes taken off the new wires. ``make
+       check-frozen-cells`` compares every net's wiring against the list of changed nets and stands in.
 
 Building and judging the releases
 ---------------------------------

@@ -422,7 +422,9 @@ and the results equal those below: the same chains and bit counts, the same BIST
 counters, and the same failures of the fault cases (chain 3 losing 575 bits, seven chains losing 271 to 305 bits,
 ``u_pkt_b1`` alone failing), in 45, 97, 88, 4 and 68 s for the five passing runs. Run 15 ran them again, with the testbenches of
 ``eco/eco1/test.patch`` and ``eco/eco2/test.patch``, on the final netlist of release 1.2 (``make own-checks-eco2``).
-Both read IDCODE 0x35044001, and the other results equal those above.
+Both read IDCODE 0x35044001, and the other results equal those above. Run 16 ran them on the final netlist of
+release 1.3 with the testbenches of the three test patches (``make signoff``), and both read IDCODE 0x45044001 with
+the other results equal.
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,10 @@ instruction abandons. A word before the take must be written at once (``COEF_BUS
 held (``COEF_BUSY`` 1), written after the hand-back and read back by a search whose result depends on it. The
 bench's rule that a march start loses every word stays for the words that the march overwrites. ``make
 bench-march-edge-fault`` builds that bench on the RTL of release 1.2, requires the case to fail there on its own
-check and to pass on the RTL of release 1.3, and CI runs it.
+check and to pass on the RTL of release 1.3, and CI runs it (113 s). In run 16 the sign-off of release 1.3 passed the
+bench 12 of 12 and 3 of 3 white-box runs, coverage with lines at 98.8% and branches at 98.2%, mutants 30 of 30 and 19
+of 20 (the same survivor as before, proved equivalent), gatesim 24 of 24, and equiv and rtl, which prove the spare
+cells' logic against the patched RTL.
 
 Coefficient writes during resets
 --------------------------------

@@ -179,9 +179,20 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - 0
      - 764,907 cells
      - :doc:`release_1_2`
+   * - 16
+     - ffcdab9 with ``eco/eco1`` to ``eco/eco3`` (release 1.3), clean clone
+     - ECO ``eco3`` in metal on run 16's builds of releases 1.0 to 1.2, GDS, full sign-off of all four: OPEN on the
+       tool rows alone; release run of 1.3
+     - +0.159 through the change before routing, +0.232 routed, each with the fill grounded; +0.157 signed off
+     - 0.00
+     - +0.028
+     - 0
+     - 0
+     - 764,907 cells
+     - :doc:`release_1_3`
 
 Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode. The slack
-of runs 8 to 15 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
+of runs 8 to 16 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
 Runs 11 to 13 give the figure at global route, on the routed extraction before the ECO, and after it.
 
 The placed layout of run 13:
@@ -203,4 +214,10 @@ The cells that release 1.2 (run 15) resized over its final layout: clock leaves 
 orange, logic gates in blue (``make resize-map``):
 
 .. image:: pdet_eco2_resized.png
+   :width: 400
+
+The metal change of release 1.3 (run 16) over its final layout: the new wires in red, the five spare cells of
+cluster c38 that it uses in blue (``make change-map``):
+
+.. image:: pdet_eco3_change.png
    :width: 400
