@@ -49,7 +49,7 @@ version bits of its IDCODE (:doc:`interface`, Test access port).
        ECO ``eco2`` on the final database of release 1.1, with the RTL and test changes as patches in ``eco/eco2/``
        on top of eco1's.
    * - 1.3
-     - the commit that records run 16
+     - 9df7d55
      - ``signoff/pdet_eco3.toml``
      - 16
      - SIGNOFF OPEN with 28 checks passing, frozen among them (placement, base layers and Metal5 to TopMetal2
@@ -299,15 +299,16 @@ the slow corner, and hold on the extraction without fill at the fast corner. Eac
 and ``make vectors`` writes the test vectors.
 
 CI judges the configuration of every release on the patched sources of that release, side by side on a share of the
-cores each: ``pdet`` and ``pdet_eco2`` with ``--only lock,design,bench,coverage,mutants`` and ``pdet_eco1`` with
-``--only design,bench,coverage,mutants``. It runs no check that reads a netlist or a layout (``gatesim`` to
-``record`` in ``signoff help checks``), since an ECO's layout takes hours to build, and it does not synthesize the
+cores each: ``pdet``, ``pdet_eco2`` and ``pdet_eco3`` with ``--only lock,design,bench,coverage,mutants`` and
+``pdet_eco1`` with ``--only design,bench,coverage,mutants``. It runs no check that reads a netlist or a layout
+(``gatesim`` to ``record`` in ``signoff help checks``), since an ECO's layout takes hours to build, and it does not synthesize the
 patched RTL, since no check in CI reads that netlist. ``signoff run --early`` and the floorplan check run on the
 placement of release 1.0 alone, which every ECO keeps. ``make check-floorplan-fault`` must see the floorplan check
 fail on a moved macro, and ``make check-pad-map-fault`` the pad-map check fail on swapped pads. ``make
 bench-coef-fault`` builds the bench on a copy of the RTL whose coefficient write waits for the end of the receiver
-reset and requires the ``regs`` and ``bist`` runs to fail on it. On a clean clone with an empty ``HOME``, CI took
-616 s (13 steps passing) at commit aea5f69.
+reset and requires the ``regs`` and ``bist`` runs to fail on it, and ``make bench-march-edge-fault`` builds release
+1.3's bench on release 1.2's RTL and requires its ``tap`` run to fail on the word at the march start. On a clean clone
+with an empty ``HOME``, CI took 668 s (16 steps passing) at commit fbdee01.
 
 Rebuilding a release
 --------------------
