@@ -301,10 +301,10 @@ and ``make vectors`` writes the test vectors.
 CI judges the configuration of every release on the patched sources of that release, side by side on a share of the
 cores each: ``pdet``, ``pdet_eco2`` and ``pdet_eco3`` with ``--only lock,design,bench,coverage,mutants`` and
 ``pdet_eco1`` with ``--only design,bench,coverage,mutants``. It runs no check that reads a netlist or a layout
-(``gatesim`` to ``record`` in ``signoff help checks``), since an ECO's layout takes hours to build, and it does not synthesize the
-patched RTL, since no check in CI reads that netlist. ``signoff run --early`` and the floorplan check run on the
-placement of release 1.0 alone, which every ECO keeps. ``make check-floorplan-fault`` must see the floorplan check
-fail on a moved macro, and ``make check-pad-map-fault`` the pad-map check fail on swapped pads. ``make
+(``gatesim`` to ``record`` in ``signoff help checks``), since an ECO's layout takes hours to build, and it does not
+synthesize the patched RTL, since no check in CI reads that netlist. ``signoff run --early`` and the floorplan check
+run on the placement of release 1.0 alone, which every ECO keeps. ``make check-floorplan-fault`` must see the
+floorplan check fail on a moved macro, and ``make check-pad-map-fault`` the pad-map check fail on swapped pads. ``make
 bench-coef-fault`` builds the bench on a copy of the RTL whose coefficient write waits for the end of the receiver
 reset and requires the ``regs`` and ``bist`` runs to fail on it, and ``make bench-march-edge-fault`` builds release
 1.3's bench on release 1.2's RTL and requires its ``tap`` run to fail on the word at the march start. On a clean clone
