@@ -3,13 +3,22 @@
 THREADS ?= 4
 LANES ?= 6
 BUILD ?= build/pdet
+PART ?= pdet
 SCRATCH := build/flow
 LOGS := $(BUILD)/logs
 
-export THREADS LANES BUILD
+export THREADS LANES BUILD PART
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
+
+# The eight-lane part synthesizes its patched copy of the sources and has a floorplan of its own
+SYNTH_RTL := $(RTL)
+FLOORPLAN_TCL := flow/floorplan.tcl flow/pad_slots.tcl
+ifeq ($(PART),lanes8)
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BUILD)/src/design.json"))["files"]))')
+FLOORPLAN_TCL := flow/lanes8/floorplan.tcl flow/lanes8/pad_slots.tcl flow/pad_slots.tcl
+endif
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 # Keep one key file per stage holding a hash of its inputs, rewritten only when they change
@@ -17,9 +26,9 @@ define stage_key
 $(shell mkdir -p $(BUILD); key=$$(cat $(2) | sha1sum | cut -c1-16)-$(3); \
 	[ "$$(cat $(BUILD)/$(1).key 2>/dev/null)" = "$$key" ] || echo "$$key" > $(BUILD)/$(1).key)
 endef
-$(call stage_key,synth,$(RTL) flow/setup.tcl flow/synth.tcl,L$(LANES))
-$(call stage_key,floorplan,flow/setup.tcl flow/libraries.tcl flow/floorplan.tcl flow/scan_replace.tcl \
-	flow/macros.tcl flow/pad_slots.tcl flow/pads.tcl flow/regions.tcl flow/pdn.tcl $(SDC),)
+$(call stage_key,synth,$(SYNTH_RTL) flow/setup.tcl flow/synth.tcl,L$(LANES))
+$(call stage_key,floorplan,flow/setup.tcl flow/libraries.tcl $(firstword $(FLOORPLAN_TCL)) flow/scan_replace.tcl \
+	flow/macros.tcl $(wordlist 2,3,$(FLOORPLAN_TCL)) flow/pads.tcl flow/regions.tcl flow/pdn.tcl $(SDC),)
 $(call stage_key,place,flow/setup.tcl flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC),)
 
 .PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fault ci picture vectors clean-flow
@@ -31,13 +40,13 @@ place: $(BUILD)/3_place.odb
 $(BUILD)/1_synth.v: $(BUILD)/synth.key
 	@mkdir -p $(LOGS)
 	@echo "synth: LANES=$(LANES), log in $(LOGS)/1_synth.log"
-	SOURCES="$(RTL)" yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	SOURCES="$(SYNTH_RTL)" yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 	@cat $(BUILD)/reports/synth_units.txt
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/floorplan.key
 	@mkdir -p $(LOGS)
 	@echo "floorplan: log in $(LOGS)/2_floorplan.log"
-	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null
+	$(OPENROAD) -log $(LOGS)/2_floorplan.log $(firstword $(FLOORPLAN_TCL)) > /dev/null
 	@grep -E "^(floorplan|macro|scan_replace|pads):" $(LOGS)/2_floorplan.log
 
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/place.key

@@ -1,0 +1,51 @@
+# The eight-lane part pdet_lanes8: its sources, its layout and its sign-off
+
+LANES8 := build/pdet_lanes8
+LANES8_PATCHES := eco/eco1/apply.sh eco/eco1/rtl.patch eco/eco1/test.patch \
+	eco/eco2/apply.sh eco/eco2/rtl.patch eco/eco2/test.patch \
+	eco/eco3/apply.sh eco/eco3/rtl.patch eco/eco3/test.patch \
+	part/lanes8/apply.sh part/lanes8/rtl.patch part/lanes8/test.patch
+LANES8_SOURCES := $(LANES8_PATCHES) design.json $(RTL) $(sort $(wildcard tb/*)) $(sort $(wildcard tests/sims/*))
+LANES8_MAKE := $(MAKE) --no-print-directory PART=lanes8 LANES=8 BUILD=$(LANES8)
+LANES8_CHECK_VARS := PART=lanes8 LANES=8 BUILD=$(LANES8) SIGNOFF_CONFIG=signoff/pdet_lanes8.toml \
+	SIGNOFF_OUT=build/signoff/pdet_lanes8 SIM_SRC=$(LANES8)/src/tests/sims DESIGN_JSON=$(LANES8)/src/design.json
+
+$(shell mkdir -p $(LANES8); key=$$(cat $(LANES8_SOURCES) | sha1sum | cut -c1-16); \
+	[ "$$(cat $(LANES8)/lanes8_src.key 2>/dev/null)" = "$$key" ] || echo "$$key" > $(LANES8)/lanes8_src.key)
+
+.PHONY: lanes8 lanes8-src lanes8-ci-flow signoff-lanes8 own-checks-lanes8 views-lanes8
+
+lanes8-src: $(LANES8)/src/design.json
+
+# Apply the patches of eco1 to eco3 and the part's own to a copy of the frozen sources
+$(LANES8)/src/design.json: $(LANES8)/lanes8_src.key
+	bash part/lanes8/apply.sh $(LANES8)/src
+
+# Build the part's layout in a make of its own, whose base stages then read the part's sources and scripts
+lanes8: lanes8-src
+	$(LANES8_MAKE) layout
+
+# Synthesis through global placement, with the checks that CI makes of the six-lane part
+lanes8-ci-flow: lanes8-src
+	$(LANES8_MAKE) ci-flow check-floorplan check-floorplan-fault
+
+# Judge the part beside its own checks, then build its hand-off views from the extraction that its sign-off timed
+signoff-lanes8: private SHELL := /bin/bash
+signoff-lanes8: lanes8
+	@mkdir -p build/own
+	signoff run signoff/pdet_lanes8.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/own/signoff_lanes8.log 2>&1 & pid=$$!; \
+	$(LANES8_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_POWER) > build/own/own_checks_lanes8_power.log 2>&1 & \
+		power_pid=$$!; \
+	$(LANES8_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_BEFORE_VIEWS); own=$$?; \
+	wait $$pid; verdict=$$?; cat build/own/signoff_lanes8.log; \
+	$(MAKE) --no-print-directory views $(LANES8_CHECK_VARS) 2>&1 | tee build/own/views_lanes8.log; views=$${PIPESTATUS[0]}; \
+	$(LANES8_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_VIEWS); own_views=$$?; \
+	wait $$power_pid; power=$$?; cat build/own/own_checks_lanes8_power.log; \
+	echo "signoff-lanes8: pdet_lanes8 $$verdict, views $$views, own checks $$own, $$own_views and $$power (0 is a pass)"; \
+	[ $$verdict -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$own_views -eq 0 ] && [ $$power -eq 0 ]
+
+own-checks-lanes8: lanes8
+	$(LANES8_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS)
+
+views-lanes8: lanes8
+	$(MAKE) --no-print-directory views $(LANES8_CHECK_VARS)
