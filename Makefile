@@ -4,7 +4,7 @@ THREADS ?= 4
 LANES ?= 6
 BUILD ?= build/pdet
 PART ?= pdet
-SCRATCH := build/flow
+SCRATCH := $(if $(filter lanes8,$(PART)),$(BUILD)/flow,build/flow)
 LOGS := $(BUILD)/logs
 
 export THREADS LANES BUILD PART
@@ -67,17 +67,20 @@ ci-flow: $(BUILD)/3_place.odb
 	done
 
 check-floorplan: $(BUILD)/3_place.odb
+	@mkdir -p $(SCRATCH)
 	$(OPENROAD) -log $(SCRATCH)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
 	@grep -E "^check_floorplan" $(SCRATCH)/check_floorplan.log
 
 # The check must reject a copy of the database with one macro moved
 check-floorplan-fault: $(BUILD)/3_place.odb
 	@mkdir -p $(SCRATCH)
-	$(OPENROAD) -log $(SCRATCH)/floorplan_fault.log tests/floorplan_fault.tcl > /dev/null
+	FAULT_DB=$(SCRATCH)/floorplan_fault.odb $(OPENROAD) -log $(SCRATCH)/floorplan_fault.log tests/floorplan_fault.tcl > /dev/null
 	@if PLACED_DB=$(SCRATCH)/floorplan_fault.odb $(OPENROAD) -log $(SCRATCH)/check_floorplan_fault.log \
 		scripts/check_floorplan.tcl > /dev/null; then \
 		echo "check-floorplan-fault: FAIL, the check passed a moved macro"; exit 1; fi
 	@grep -E "^check_floorplan" $(SCRATCH)/check_floorplan_fault.log | grep FAIL
+	@[ "$(PART)" != lanes8 ] || grep -q "FAIL pad_pitch" $(SCRATCH)/check_floorplan_fault.log || { \
+		echo "check-floorplan-fault: FAIL, the check passed a pad off its slot"; exit 1; }
 	@echo "check-floorplan-fault: PASS, the check caught the moved macro"
 
 ci:

@@ -12,6 +12,10 @@ sit at a pitch of 80 um, or 81 um where a 1 um filler keeps apart two pad cells 
 Coordinates are in um from the die origin, which is the south-west corner of the die in the layout view (looking onto
 the top metal), with x to the east and y to the north.
 
+The eight-lane part, ``pdet_lanes8`` (part number 0x5048), has the same pads in the same order on a larger die of
+2268 um by 2268 um. Its pins, board interfaces and clocks are as described here, and its die, pad positions and the
+state of its layout are given under Eight-lane part.
+
 Pad map
 -------
 
@@ -347,10 +351,10 @@ after BIST and before it enables search. A word that the host sends while the ma
 and written when the march hands them back, and every further word in that time is dropped with ``COEF_DROP``
 (:doc:`interface`, Requests that meet).
 
-Chips of IDCODE versions 1 to 3 (releases 1.0 to 1.2) also lose a word whose fourth ``COEF_DATA`` word falls on the
-second core edge after the ``BIST_CTRL`` Update-DR that starts the march. ``COEF_BUSY`` reads 0 again and
-``COEF_DROP`` stays 0, but the word is never written. Read IDCODE to find the version, and on these chips keep to two
-rules:
+Chips of part 0x5044 with IDCODE versions 1 to 3 (releases 1.0 to 1.2) also lose a word whose fourth ``COEF_DATA``
+word falls on the second core edge after the ``BIST_CTRL`` Update-DR that starts the march. ``COEF_BUSY`` reads 0
+again and ``COEF_DROP`` stays 0, but the word is never written. Read IDCODE to find the part and the version, and on
+these chips keep to two rules:
 
 * Reload the whole coefficient table after any march, whether it completes or a TAP reset or another instruction
   abandons it.
@@ -360,7 +364,8 @@ rules:
 Reading ``COEF_BUSY`` before the Update-DR does not protect the word, because the lost word's last ``COEF_DATA``
 word arrives after the Update-DR. Where a board test controller drives the TAP and the host drives SPI, the host
 cannot see the Update-DR, so it must learn from the test controller that a march has run and then reload the table.
-Chips of version 4 (release 1.3) hold that word as any other word during the march.
+Chips of part 0x5044 version 4 (release 1.3) and every chip of part 0x5048 hold that word as any other word during the
+march.
 
 Hand-off views
 --------------
@@ -436,3 +441,103 @@ What this release does not cover
 * The IR drop is static and leaves out the pads' own current and the I/O supplies. Simultaneous switching of the
   outputs, the package and the bond wires were not analysed.
 * The kit's stricter antenna deck was not run on the GDS, and the metal fill is not in the sign-off's extraction.
+
+Eight-lane part
+---------------
+
+The eight-lane part is a die of 2268 um by 2268 um. Its core of 1512 um by 1512 um lies from (377.76, 378.00) to
+(1889.76, 1890.00), and :doc:`spec` (Eight-lane part) derives both. The pads keep the numbers, sides, nets, cells,
+functions, scan roles and drives of the pad map above, but the die is wider than the pad row needs, so the pads are
+spread evenly along each side at a slot pitch of 81.40 um. Their centres fall on whole microns, 81 um or 82 um apart,
+and the ``core_clk`` and TAP groups are centred on the clock trunk at x = 1393. Every bond pad centre is 105 um from
+its die edge, as on the six-lane die.
+
+The table below was written from the floorplan database of the first pass of ``pdet_lanes8`` (run 17) with the
+command
+
+.. code-block:: none
+
+   PAD_MAP_DB=build/pdet_lanes8/2_floorplan.odb PAD_MAP_CSV=/tmp/pad_map_lanes8.csv \
+       openroad -no_init -threads 2 -exit scripts/pad_map.tcl
+
+and copied from the file that it writes. The same command on the placed database and the clock-tree database of
+run 17 gives the same rows. The part's final layout does not exist yet, and ``make check-pad-map`` compares only the
+six-lane table above, so no check holds this table to a layout.
+
+.. csv-table:: Eight-lane pad map
+   :header: "Pad", "Side", "Net", "Cell", "x (um)", "y (um)"
+   :widths: 8, 10, 22, 28, 16, 16
+
+   1, west, ``adc_data[11]``, sg13g2_IOPadIn, 105, 1907
+   2, west, ``adc_data[10]``, sg13g2_IOPadIn, 105, 1826
+   3, west, ``adc_data[9]``, sg13g2_IOPadIn, 105, 1745
+   4, west, ``adc_data[8]``, sg13g2_IOPadIn, 105, 1663
+   5, west, VSS, sg13g2_IOPadVss, 105, 1582
+   6, west, VDD, sg13g2_IOPadVdd, 105, 1500
+   7, west, ``adc_data[7]``, sg13g2_IOPadIn, 105, 1419
+   8, west, ``adc_data[6]``, sg13g2_IOPadIn, 105, 1338
+   9, west, IOVSS, sg13g2_IOPadIOVss, 105, 1256
+   10, west, ``adc_clk``, sg13g2_IOPadIn, 105, 1175
+   11, west, ``adc_frame``, sg13g2_IOPadIn, 105, 1093
+   12, west, IOVDD, sg13g2_IOPadIOVdd, 105, 1012
+   13, west, ``adc_data[5]``, sg13g2_IOPadIn, 105, 931
+   14, west, ``adc_data[4]``, sg13g2_IOPadIn, 105, 849
+   15, west, VSS, sg13g2_IOPadVss, 105, 768
+   16, west, VDD, sg13g2_IOPadVdd, 105, 686
+   17, west, ``adc_data[3]``, sg13g2_IOPadIn, 105, 605
+   18, west, ``adc_data[2]``, sg13g2_IOPadIn, 105, 524
+   19, west, ``adc_data[1]``, sg13g2_IOPadIn, 105, 442
+   20, west, ``adc_data[0]``, sg13g2_IOPadIn, 105, 361
+   21, south, VDD, sg13g2_IOPadVdd, 686, 105
+   22, south, VSS, sg13g2_IOPadVss, 768, 105
+   23, south, IOVDD, sg13g2_IOPadIOVdd, 1230, 105
+   24, south, ``rst_n``, sg13g2_IOPadIn, 1311, 105
+   25, south, ``core_clk``, sg13g2_IOPadIn, 1393, 105
+   26, south, IOVSS, sg13g2_IOPadIOVss, 1474, 105
+   27, south, VDD, sg13g2_IOPadVdd, 1582, 105
+   28, south, VSS, sg13g2_IOPadVss, 1663, 105
+   29, east, ``out_data[0]``, sg13g2_IOPadOut16mA, 2163, 361
+   30, east, ``out_data[1]``, sg13g2_IOPadOut16mA, 2163, 442
+   31, east, ``out_data[2]``, sg13g2_IOPadOut16mA, 2163, 524
+   32, east, ``out_data[3]``, sg13g2_IOPadOut16mA, 2163, 605
+   33, east, ``out_data[4]``, sg13g2_IOPadOut16mA, 2163, 686
+   34, east, ``out_data[5]``, sg13g2_IOPadOut16mA, 2163, 768
+   35, east, ``out_data[6]``, sg13g2_IOPadOut16mA, 2163, 849
+   36, east, ``out_data[7]``, sg13g2_IOPadOut16mA, 2163, 931
+   37, east, IOVSS, sg13g2_IOPadIOVss, 2163, 1012
+   38, east, ``out_valid``, sg13g2_IOPadOut16mA, 2163, 1093
+   39, east, ``out_clk``, sg13g2_IOPadOut16mA, 2163, 1175
+   40, east, IOVDD, sg13g2_IOPadIOVdd, 2163, 1256
+   41, east, ``out_data[8]``, sg13g2_IOPadOut16mA, 2163, 1338
+   42, east, ``out_data[9]``, sg13g2_IOPadOut16mA, 2163, 1419
+   43, east, ``out_data[10]``, sg13g2_IOPadOut16mA, 2163, 1500
+   44, east, ``out_data[11]``, sg13g2_IOPadOut16mA, 2163, 1582
+   45, east, ``out_data[12]``, sg13g2_IOPadOut16mA, 2163, 1663
+   46, east, ``out_data[13]``, sg13g2_IOPadOut16mA, 2163, 1745
+   47, east, ``out_data[14]``, sg13g2_IOPadOut16mA, 2163, 1826
+   48, east, ``out_data[15]``, sg13g2_IOPadOut16mA, 2163, 1907
+   49, north, VSS, sg13g2_IOPadVss, 1745, 2163
+   50, north, VDD, sg13g2_IOPadVdd, 1663, 2163
+   51, north, ``tap_tdo``, sg13g2_IOPadTriOut16mA, 1555, 2163
+   52, north, ``tap_tdi``, sg13g2_IOPadIn, 1474, 2163
+   53, north, ``tap_tck``, sg13g2_IOPadIn, 1393, 2163
+   54, north, ``tap_tms``, sg13g2_IOPadIn, 1311, 2163
+   55, north, ``tap_trst_n``, sg13g2_IOPadIn, 1230, 2163
+   56, north, IOVSS, sg13g2_IOPadIOVss, 1012, 2163
+   57, north, VSS, sg13g2_IOPadVss, 931, 2163
+   58, north, VDD, sg13g2_IOPadVdd, 849, 2163
+   59, north, IOVDD, sg13g2_IOPadIOVdd, 768, 2163
+   60, north, ``irq``, sg13g2_IOPadOut16mA, 686, 2163
+   61, north, ``spi_miso``, sg13g2_IOPadTriOut16mA, 605, 2163
+   62, north, ``spi_mosi``, sg13g2_IOPadIn, 524, 2163
+   63, north, ``spi_cs_n``, sg13g2_IOPadIn, 442, 2163
+   64, north, ``spi_sclk``, sg13g2_IOPadIn, 361, 2163
+
+The supply pads have the numbers given under Supplies and power. The part differs from release 1.3 of the six-lane
+part at the pins only in its identification and in its fourth hypothesis: ``ID`` reads 0x5048, ``CONFIG`` 0x0008 and
+IDCODE 0x15048001, and field 3 of every coefficient word is used (:doc:`interface`). Load all four fields, because
+the fourth hypothesis is searched in every sweep.
+
+The part has not yet been routed or judged by the sign-off, so its power, IR drop, timing at the pins and hand-off
+views do not exist yet, and the figures above for the six-lane part do not carry over. ``make views-lanes8`` will
+build its views into ``build/pdet_lanes8/views/`` once the layout is finished.

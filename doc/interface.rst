@@ -5,6 +5,11 @@ This document gives everything that you can see at the pins of ``pdet_chip``: th
 registers, the output bus and the test access port. Timing of the pads against the board is given in
 :doc:`spec` under I/O budgets.
 
+Two parts share these pins and registers. Part 0x5044 has six correlator lanes. Part 0x5048, ``pdet_lanes8``, has the
+logic of release 1.3 of part 0x5044 with eight lanes, so at the pins it differs from that release only in the number
+of hypotheses per sample and in what ``ID``, ``CONFIG`` and IDCODE read (see Test access port). Where this document
+gives an outcome by IDCODE version, it names the part as well.
+
 Ports
 -----
 
@@ -74,7 +79,8 @@ outputs ``sg13g2_IOPadTriOut16mA``. Every output is specified into a 5 pF board 
      - south
      - Chip reset, active low, asynchronous assertion.
 
-The 64 pad positions, with the 20 supply pads, are listed in :doc:`spec` under Pad ring.
+The 64 pad positions, with the 20 supply pads, are listed in :doc:`spec` under Pad ring, and those of part 0x5048
+in :doc:`integration` under Eight-lane part.
 
 Host interface
 --------------
@@ -145,13 +151,13 @@ clears the receiver's state but leaves the register file as it is.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5044
-     - Chip identifier.
+     - 0x5044, 0x5048
+     - Chip identifier, the part number: 0x5044 for six lanes, 0x5048 for eight.
    * - 0x01
      - ``CONFIG``
      - RO
-     - 0x0006
-     - [3:0] LANES, the number of correlator lanes (6 in this design, 8 in the full-size option).
+     - 0x0006, 0x0008
+     - [3:0] LANES, the number of correlator lanes: 6 on part 0x5044, 8 on part 0x5048.
    * - 0x02
      - ``CTRL``
      - RW
@@ -310,8 +316,8 @@ Coefficient memory
 
 Word ``COEF_BASE + t`` (modulo 256) holds tap t of each hypothesis. Field k, bits 16k+15 to 16k, is hypothesis
 k, with the I part in the upper byte and the Q part in the lower byte, two's complement. Store the reference
-conjugated and time-reversed: tap t multiplies the sample t periods older than the newest one. With LANES = 6
-there are three hypotheses and field 3 is not used.
+conjugated and time-reversed: tap t multiplies the sample t periods older than the newest one. Part 0x5044
+(LANES = 6) tests three hypotheses and does not use field 3. Part 0x5048 (LANES = 8) tests four and uses every field.
 
 Output bus
 ----------
@@ -372,38 +378,57 @@ captures 0101 in Capture-IR. TDI is sampled on the rising edge of TCK and TDO ch
      - 1
      - Every code not listed above also selects the bypass register.
 
-The IDCODE holds the version in bits 31 to 28, the part number 0x5044 in bits 27 to 12 and the manufacturer field
-0x000, which is not an assigned code, in bits 11 to 1. Bit 0 is 1. The version changes with each release.
+The IDCODE holds the version in bits 31 to 28, the part number in bits 27 to 12 and the manufacturer field 0x000,
+which is not an assigned code, in bits 11 to 1. Bit 0 is 1. The part number is also the value of ``ID``, and the
+version changes with each release of a part.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 48
+   :widths: 10 14 12 10 14 40
 
-   * - Release
+   * - Part, ``ID``
+     - Release
      - Version
+     - ``CONFIG``
      - IDCODE
      - Source of the version bits
-   * - 1.0
+   * - 0x5044
+     - 1.0
      - 1 (0001)
+     - 0x0006
      - 0x15044001
      - fixed in the logic of the TAP
-   * - 1.1
+   * - 0x5044
+     - 1.1
      - 2 (0010)
+     - 0x0006
      - 0x25044001
      - a tie-high and a tie-low cell side by side per bit, the bit on the one that gives its value, so that one
        metal change flips it
-   * - 1.2
+   * - 0x5044
+     - 1.2
      - 3 (0011)
+     - 0x0006
      - 0x35044001
      - the same tie pairs, bit 0 moved from its tie-low to its tie-high cell by the metal change of release 1.2
-   * - 1.3
+   * - 0x5044
+     - 1.3
      - 4 (0100)
+     - 0x0006
      - 0x45044001
      - the same tie pairs, bit 2 moved to its tie-high cell and bits 1 and 0 to their tie-low cells by the metal
        change of release 1.3
+   * - 0x5048
+     - ``pdet_lanes8``, logic of 1.3
+     - 1 (0001)
+     - 0x0008
+     - 0x15048001
+     - the same tie pairs, bit 0 on its tie-high cell and bits 1 to 3 on their tie-low cells
 
-To tell the releases apart, read IDCODE (instruction 0001, 32 bits, selected after Test-Logic-Reset) and compare bits
-31 to 28. The other 28 bits are the same in every release.
+To tell the parts and releases apart, read IDCODE (instruction 0001, 32 bits, selected after Test-Logic-Reset) and
+compare bits 27 to 12 for the part and bits 31 to 28 for the version. Bits 11 to 0 are the same on every chip. Note
+that version 1 of part 0x5048 carries the logic of version 4 of part 0x5044, so a version alone does not tell you
+how a chip behaves.
 
 The pass bits of BIST_STATUS are, from bit 1 up, ``u_hist_a``, ``u_hist_b``, ``u_coef``, ``u_pkt_a0``,
 ``u_pkt_a1``, ``u_pkt_b0`` and ``u_pkt_b1``. A pass bit reads 1 only when done is 1 and its macro showed no
@@ -412,8 +437,8 @@ mismatch. The bypass and status registers capture 0 in Capture-DR except where s
 The march writes every word of every SRAM, so the coefficients are lost after BIST, and you must load them again
 before search. The chip reset and the receiver reset keep them. You can load them in BIST mode once done reads 1, or
 after BIST mode ends. A word loaded while the march runs waits for its end and is then written, and a second word in
-that time is dropped. Versions 1 to 3 lose a word that arrives on one core edge at the start of the march (see
-Requests that meet).
+that time is dropped. Versions 1 to 3 of part 0x5044 lose a word that arrives on one core edge at the start of the
+march (see Requests that meet).
 
 After ``tap_trst_n`` or ``rst_n`` rises, the TAP leaves its reset on the second rising TCK edge, so keep TMS high
 for the first two TCK cycles.
@@ -450,12 +475,13 @@ Requests that meet
        word is held, with ``STATUS.COEF_BUSY`` at 1, until the march hands the ports back. That happens when the
        march is done, or when a TAP reset or an instruction other than ``BIST_CTRL`` and ``BIST_STATUS`` abandons
        it. The word is written two core cycles later, so it is kept after BIST. ``COEF_DROP`` stays 0.
-   * - Coefficient write whose fourth word falls on the second core edge after that Update-DR, IDCODE version 4
+   * - Coefficient write whose fourth word falls on the second core edge after that Update-DR, version 4 of part
+       0x5044 and every version of part 0x5048
      - The write would go out in the cycle in which the march takes the ports, so the word is held exactly as a word
        one edge later: ``STATUS.COEF_BUSY`` reads 1, the word is written two core cycles after the march hands the
        ports back, whether it ends or is abandoned, and ``COEF_DROP`` stays 0. A word one edge earlier is written at
        once, and the march overwrites it if it reaches the word's address.
-   * - The same write, IDCODE versions 1 to 3
+   * - The same write, versions 1 to 3 of part 0x5044
      - The write goes out in the cycle in which the march takes the ports, so the word is lost, with
        ``STATUS.COEF_BUSY`` back at 0 and no ``COEF_DROP``. A word one edge earlier is written and a word one edge
        later is held. The march overwrites the coefficients anyway, so the loss shows only when the march is

@@ -8,10 +8,11 @@ IHP SG13G2 as one flat level, ``pdet``, with the core module ``pdet_core`` insid
 in :doc:`interface`.
 
 The core has six correlator lanes (LANES = 6), so each branch tests three hypotheses per sample, and eight lanes are
-the full-size option. Measured figures name their run in the run table under ``runs/``. Run 5 is the first synthesis
-and global placement with six lanes and the square core. Its timing rests on placement parasitics and its power
-figures on the typical corner, so those are estimates. Run 9 is the first layout of the frozen RTL that went through
-the full sign-off.
+the full-size option. Eight lanes are built as a separate part, ``pdet_lanes8``, which has the logic of release 1.3
+and a layout of its own (see Eight-lane part). Measured figures name their run in the run table under ``runs/``. Run
+5 is the first synthesis and global placement with six lanes and the square core. Its timing rests on placement
+parasitics and its power figures on the typical corner, so those are estimates. Run 9 is the first layout of the
+frozen RTL that went through the full sign-off.
 
 The RTL is frozen at commit ffcdab9, which added the register and capture clock gates after the idle power
 measurement (design review R21). A later RTL change needs a reason from a report, a review or a failing test, and is
@@ -733,9 +734,9 @@ eight give 45,934, so LANES = 6, and the design is 8,077 cells (24%) above the p
 The kit has no adder cell, so every full adder maps to several gates, and the carry-lookahead adders that timing
 needs add more. Ripple adders save about 3,500 cells at LANES = 8 but miss timing by 4.24 ns in the threshold product
 of the metric unit. The four squarers of the metric unit take about 2,760 cells and the ratio product of the
-diversity controller about 1,000. No logic was added or removed to reach a count. Eight lanes remain an option
-(``make LANES=8``). In the same flow, before the core was made exactly square, they gave a 1,507 um core and a
-2,258 um die.
+diversity controller about 1,000. No logic was added or removed to reach a count. In the same flow, before the core
+was made exactly square, eight lanes gave a 1,507 um core and a 2,258 um die. They are now built as the part
+``pdet_lanes8`` (see Eight-lane part).
 
 Core and die
 ~~~~~~~~~~~~
@@ -1024,7 +1025,8 @@ is on the cell that gives its value. A later revision flips a bit by moving one 
 cell of the pair to the other. Release 1.0 has version 1, fixed in logic. Release 1.1 has version 2 (0010), with bit 1
 on ``u_ver1_hi`` and bits 0, 2 and 3 on the tie-low cells. Release 1.2 has version 3 (0011), with bit 0 moved to
 ``u_ver0_hi``. Release 1.3 has version 4 (0100), with bits 0 and 1 on their tie-low cells and bit 2 on ``u_ver2_hi``.
-:doc:`interface` gives the full code of each release.
+The eight-lane part starts again at version 1 (0001) under its own part number, with bit 0 on ``u_ver0_hi`` and
+bits 1 to 3 on the tie-low cells. :doc:`interface` gives the full code of each part and release.
 
 The ECO places the pairs itself, after the tie repair of the base flow, which would give every load its own tie and
 break the pairs. The next state of ``u_core.u_tap.dr_shift`` bits 28 and 29 changes with the version, and bits 30 and
@@ -1567,3 +1569,365 @@ therefore be timed from those edges.
 The reset design leads to two deviations from IEEE 1149.1, also listed in :doc:`interface`. The chip reset resets the
 TAP, because the pads have no pull resistors and an unreset instruction register could decode SCAN or BIST_CTRL. The
 TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not implemented.
+
+Eight-lane part
+---------------
+
+The eight-lane part, ``pdet_lanes8``, is the same chip with LANES = 8, so each branch tests four hypotheses per
+sample instead of three. Its logic is that of release 1.3 (the frozen RTL with the patches of ``eco/eco1`` to
+``eco/eco3``) and one patch of its own, ``part/lanes8/rtl.patch``, which sets LANES to 8, the part number 0x5048 in
+``ID`` and IDCODE, and version 1 on the revision tie pairs, so that ``CONFIG`` reads 0x0008 and IDCODE 0x15048001
+(:doc:`interface`, Test access port). ``part/lanes8/apply.sh`` applies it after ``eco/eco3/apply.sh``. The lanes run
+the LANES = 8 schedule given under Lane schedule, and the decision latency stays at 7 cycles.
+
+The part is a new layout, not an ECO. ``make lanes8`` builds it in ``build/pdet_lanes8`` with the stage scripts of
+the six-lane part, except for the floorplan, which is ``flow/lanes8/floorplan.tcl`` with ``flow/lanes8/pad_slots.tcl``.
+The figures in this section come from the first pass of ``pdet_lanes8`` (run 17), which had reached the clock tree.
+Its timing and clock figures rest on placement parasitics and are estimates until the part is routed.
+
+Size
+~~~~
+
+The synthesis of run 17 counts 46,377 logic cells, without buffers and ties (18 of them) and with flops counted
+before scan replacement. The table sets it beside the synthesis of release 1.0 (``build/pdet/reports/synth_units.txt``),
+whose counts differ a little from those of run 5 under Floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 12 14 12 10 14
+
+   * - Unit
+     - Plan (cells)
+     - Six lanes (cells)
+     - Six lanes (um2)
+     - Eight lanes (cells)
+     - Flops
+     - Eight lanes (um2)
+   * - capture
+     - 2,400
+     - 2,347
+     - 40,307
+     - 2,371
+     - 486
+     - 40,525
+   * - correlator array
+     - 17,000
+     - 17,230
+     - 226,402
+     - 22,414
+     - 2,061
+     - 293,185
+   * - metric
+     - 4,500
+     - 8,894
+     - 111,441
+     - 8,894
+     - 836
+     - 111,441
+   * - diversity controller
+     - 3,500 with the combiner
+     - 5,825
+     - 69,865
+     - 5,832
+     - 470
+     - 70,015
+   * - replay, combiner, output
+     - 1,500 without the combiner
+     - 3,562
+     - 50,075
+     - 3,562
+     - 445
+     - 50,075
+   * - SPI and registers
+     - 1,500
+     - 2,631
+     - 47,075
+     - 2,657
+     - 598
+     - 47,400
+   * - TAP and BIST
+     - 2,500
+     - 555
+     - 9,669
+     - 568
+     - 124
+     - 9,741
+   * - top level
+     - \-
+     - 79
+     - 1,183
+     - 79
+     - 8
+     - 1,183
+   * - total
+     - 33,000
+     - 41,123
+     - 556,015
+     - 46,377
+     - 5,028
+     - 623,565
+
+The part is 5,254 cells (12.8%) larger than the six-lane design, and the correlator array takes 5,184 of them and
+all 433 added flops, about 2,590 cells for each of the two added lanes. No other unit moves by more than 26 cells.
+The planned 33,000 cells are for eight lanes, so the part is 13,377 cells (41%) above the plan, for the reasons given
+under Size above. That is close to the 45,934 cells that the frozen RTL gave at eight lanes and well inside the
+specification's ceiling of 66,000.
+
+Core and die
+~~~~~~~~~~~~
+
+The core side follows the rule under Core and die above. Scan replacement of 4,963 flops brings the cell area to
+A_cells = 695,770 um2, so
+
+.. code-block:: none
+
+   sqrt((695,770 + 513,038) / 0.53) = 1,510.22 um = 49.94 x 30.24 um
+   S = 30.24 x 50 = 1,512.00 um
+   core_area_um2 = 1,512.00 x 1,512.00 = 2,286,144
+
+and the synthesized cells and macros fill 52.9% of the core. S stays at 1,512 um for cell areas between about
+674,500 and 723,000 um2, 3.1% below and 3.9% above run 17.
+
+The die is the smallest whole-micron square in which the core, centered and rounded down to the site (0.48 um) and
+row (3.78 um) grid, keeps at least 375 um to the die edge on every side: 320 um for seal ring, bond pad and pad, and
+55 um for the core ring and its clearance. The six-lane sum S + 2 x 375 = 2,262 um is not enough, because rounding
+down puts the core at (374.88, 374.22). The core's lower edge lies a whole number of rows above the die's, and the
+first row count that keeps 375 um is 100 rows, 378.00 um:
+
+.. code-block:: none
+
+   D = 1,512.00 + 2 x 378.00 = 2,268 um
+   die_area_um2 = 2,268 x 2,268 = 5,143,824
+   core from (377.76, 378.00) to (1,889.76, 1,890.00) on the die
+
+The core then keeps 377.76 um to 378.24 um to the die edges, and every die from 2,262 um to 2,267 um leaves 374.22 um
+in the south. The pad row needs only 2 x 320 + 20 x 80 + 1 = 2,241 um, so in this part the core sets the die.
+``flow/lanes8/floorplan.tcl`` grows the die one micron at a time from S + 750 um until the rule holds. The part's
+outline goals are core_area_um2 at most 2,286,144 and die_area_um2 at most 5,143,824.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros take the formulas under Macro placement above with S = 1,512.00 um, so E = 1,095.36 um and T = 1,319.22
+um. Positions are in um from the core's lower-left corner, as run 17 placed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - Instance
+     - x, y
+     - Orient.
+     - Pins face
+   * - ``u_hist_b``
+     - 150.00, 0.00
+     - MX
+     - a 100 um channel under ``u_hist_a``
+   * - ``u_hist_a``
+     - 150.00, 166.32
+     - MX
+     - the branch A lane row
+   * - ``u_coef``
+     - 150.00, 1,391.04
+     - R0
+     - the branch B lane row
+   * - ``u_pkt_a0``
+     - 1,095.36, 1,319.22
+     - R0
+     - a 100 um channel above ``u_pkt_a1``
+   * - ``u_pkt_a1``
+     - 1,095.36, 1,024.38
+     - R0
+     - the replay region
+   * - ``u_pkt_b1``
+     - 1,095.36, 294.84
+     - MX
+     - the replay region
+   * - ``u_pkt_b0``
+     - 1,095.36, 0.00
+     - MX
+     - a 100 um channel under ``u_pkt_b1``
+
+The west macros still end at x = 934.48, so the gap to the packet macros widens to 160.88 um, 120.88 um between the
+halos. Its center lies at x = 1,014.92 in the core, 1,392.68 um from the die's west edge, and the clock trunk, the
+``core_clk`` pad and the TAP pads are centered on it.
+
+Unit regions
+~~~~~~~~~~~~
+
+The fences are those of the six-lane part, sized by the same rules from this part's areas. The west macros keep
+x = 150, so lane column k still lies under coefficient bits [16k+15:16k], between x = 150 and 331, 331 and 542, 542
+and 753, and 753 and 934.5. With eight lanes the two lane rows fill all four columns, and column 3 takes bits
+[63:48] through its four-stage register chain to the branch A row. The table gives the regions of run 17 in the
+core's coordinates, with the cells and area of the netlist with scan flops, before any repair buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 12 14 14
+
+   * - Unit
+     - Region (um)
+     - Cells
+     - Area (um2)
+     - Density
+   * - capture
+     - x 0 to 129.6, y 0 to 691.7
+     - 2,371
+     - 47,581
+     - 0.53
+   * - SPI and registers
+     - x 0 to 129.6, y 695.5 to 1,512.0
+     - 2,657
+     - 56,083
+     - 0.53
+   * - branch A lanes, sequencer
+     - x 130.1 to 954.2, y 275.9 to 608.6
+     - 11,187
+     - 157,646
+     - 0.58
+   * - metric, diversity, BIST
+     - x 130.1 to 954.2, y 612.4 to 1,050.8
+     - 15,001
+     - 206,158
+     - 0.57
+   * - branch B lanes
+     - x 130.1 to 954.2, y 1,054.6 to 1,345.7
+     - 10,272
+     - 137,532
+     - 0.57
+   * - TAP controller
+     - x 954.7 to 1,075.2, y 1,319.2 to 1,512.0
+     - 301
+     - 4,961
+     - 0.21
+   * - combiner, replay, output
+     - x 1,075.7 to 1,512.0, y 506.5 to 1,001.7
+     - 3,356
+     - 50,988
+     - 0.24
+
+Every region stays under the density limit of 0.62, so the metric and diversity band keeps to the west part and does
+not reach into the widened gap. The TAP pocket is twice as wide as in the six-lane part and holds the same unit.
+
+Pad ring
+~~~~~~~~
+
+The 64 pads keep the six-lane order and sides. The die is 27 um wider than the pad row needs, so the slots are
+spread evenly along each side rather than packed from the corners:
+
+.. code-block:: none
+
+   p = (D - 2 x 320) / 20 = (2,268 - 640) / 20 = 81.40 um
+   slot i centered at 320 + (i + 0.5) x p from the die's west or south edge, rounded to the whole micron
+
+The ``core_clk`` and TAP groups on the south and north sides take the same pitch about the trunk gap, with
+``core_clk`` and ``tap_tck`` at 1,393 um. Neighbouring pads are 1 um or 2 um apart, so no pair that the kit's rules
+Cnt.b and TV2.b forbid to abut touches, and no pad leaves its slot. :doc:`integration` (Eight-lane part) lists the
+position of every pad.
+
+Spare cells and revision ties
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters and the revision tie pairs are placed by the part's own flow after the clock tree, not by an ECO.
+The clusters follow the cover rule of release 1.1 under Spare cells: every standard cell within 120 um of a cluster,
+and a second cover at 90 um over the control units. Run 17 had not reached that stage, so the number of clusters,
+their cells and their reach are not yet measured.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the six-lane structure under Clock tree: the trunk from the south pad through the gap, the root level
+with the middle of the core and the five gates at the root. The leaves are then sized by their sinks' arrival and the
+dummy loads are taken to the smallest cell of their kind, as release 1.2 did as an ECO (see Power recovery), but in
+the clock-tree stage of this part, before the timing repair. The limits are those of the six-lane part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, slow corner
+     - Run 17
+     - Limit
+   * - root on the die
+     - (1,392.68, 1,134.00) um
+     - \-
+   * - sinks
+     - 4,885
+     - \-
+   * - arrival before balancing
+     - 1.765 to 3.139 ns
+     - \-
+   * - delay cells added to balance
+     - 218
+     - \-
+   * - insertion delay
+     - 3.178 ns
+     - 3.5 ns
+   * - skew
+     - 0.246 ns
+     - 0.6 ns
+
+These are the figures of the built tree after legalization, before the leaves are sized and before any repair.
+
+Placed timing and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty, must be within 5% of the period
+(-0.43 ns) before the clock tree is built, as for the six-lane part. ``flow/lanes8/place_timing.tcl`` reports the
+worst path of each clock and of the paths that the eight-lane placements of runs 2 and 3 missed on, in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Mode
+     - Worst setup (ns)
+     - Path
+   * - func
+     - -0.011
+     - ``u_metric.g_branch[1].best_m[30]`` to ``u_diversity.weak_m[29]``
+   * - capture
+     - -0.061
+     - ``adc_frame`` to ``u_capture.hold[25]``
+   * - bist
+     - -0.011
+     - as in func
+   * - shift
+     - +13.289
+     - ``u_diversity.entry_a_shift_select[1]`` to ``out_data[5]``
+   * - tap
+     - +25.315
+     - ``u_tap.tdo_reg`` to ``tap_tdo``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Watched path, func
+     - Run 17 (ns)
+     - Earlier eight-lane placements (ns)
+   * - metric unit into the weaker-peak register ``weak_m``
+     - -0.011
+     - +0.07, scratch placement with ideal clocks
+   * - ``replay_busy`` into ``diversity``
+     - +6.825
+     - -3.93 into ``strong_m`` (run 3)
+   * - ratio compare into the weights ``result_w_b``
+     - +2.356
+     - -1.36 (run 2)
+   * - into the stronger-peak register ``strong_m``
+     - +3.721
+     - \-
+   * - into coefficient column 3
+     - +1.747
+     - \-
+   * - from lane column 3 into the metric unit
+     - +1.574
+     - \-
+
+Every mode is within the allowance. The peak to weaker-peak path is now the worst of the part in func and bist mode.
+``out_clk`` keeps +5.564 ns and ``adc_clk`` +103.375 ns.
+
+The part has 4,963 scan flops (the 65 ``tap_tck`` flops stay out of scan), so by the rule under Scan chains chains 0
+to 2 hold 621 flops and chains 3 to 7 hold 620, and a shift of one pattern takes 621 cycles, 24.8 us at 25 MHz. Run 17
+stitched them with six lockup latches.

@@ -17,6 +17,14 @@ $(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl script
 	check-top-layer check-top-layer-fault \
 	check-tm2-spacing check-tm2-spacing-fault check-layout
 
+# The eight-lane part sizes its clock leaves before the repairs and places its spare cells after them
+REPAIR_START := $(BUILD)/4_1_cts.odb
+REPAIR_END := $(BUILD)/4_cts.odb
+ifeq ($(PART),lanes8)
+REPAIR_START := $(BUILD)/4_1_leaves.odb
+REPAIR_END := $(BUILD)/4_2_repaired.odb
+endif
+
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
@@ -33,14 +41,62 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.key
 	@grep -E "^cts:" $(LOGS)/4_1_cts.log
 
 # Repair timing in each mode in turn, each from the last one's database
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb
-	@from=$(BUILD)/4_1_cts.odb; for mode in $(REPAIR_MODES); do \
+$(REPAIR_END): $(REPAIR_START)
+	@from=$(REPAIR_START); for mode in $(REPAIR_MODES); do \
 		echo "cts: repair in $$mode mode, log in $(LOGS)/4_2_repair_$$mode.log"; \
 		MODE=$$mode FROM_DB=$$from TO_DB=$(BUILD)/4_2_repair_$$mode.odb \
 			$(OPENROAD) -log $(LOGS)/4_2_repair_$$mode.log flow/repair.tcl > /dev/null || exit 1; \
 		grep -E "^repair:" $(LOGS)/4_2_repair_$$mode.log; \
 		from=$(BUILD)/4_2_repair_$$mode.odb; \
 	done; cp $$from $@
+
+# Size the clock leaves of the eight-lane part by their sinks' arrival and trim the dummy loads, on the placement
+# estimate of the wires, before the repairs
+ifeq ($(PART),lanes8)
+$(call stage_key,leaves,flow/setup.tcl flow/lanes8/cts_estimate.tcl flow/eco2/load.tcl flow/eco2/clock_net.tcl \
+	flow/eco2/resize.tcl $(SDC),)
+
+$(BUILD)/4_1_leaves.odb: $(BUILD)/4_1_cts.odb $(BUILD)/leaves.key
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "cts: estimating the placed wires as SPEF, log in $(LOGS)/4_1_estimate.log"
+	FROM_DB=$< SPEF=$(BUILD)/4_1_estimate.spef $(OPENROAD) -log $(LOGS)/4_1_estimate.log flow/lanes8/cts_estimate.tcl \
+		> /dev/null
+	@grep -E "^cts_estimate:" $(LOGS)/4_1_estimate.log
+	@echo "cts: resizing the clock leaves and dummy loads, log in $(LOGS)/4_1_leaves.log"
+	STEP=clock FROM_DB=$< SPEF=$(BUILD)/4_1_estimate.spef TO_DB=$@.part REPORT=$(BUILD)/reports/resized.tsv \
+		$(OPENROAD) -log $(LOGS)/4_1_leaves.log flow/eco2/resize.tcl > /dev/null
+	@grep -E "^eco2_resize:" $(LOGS)/4_1_leaves.log
+	@grep -qE "^eco2_resize: [0-9]+ of [1-9][0-9]* leaves resized" $(LOGS)/4_1_leaves.log || { \
+		echo "cts: FAIL, no clock leaf resized in $<"; exit 1; }
+	@mv $@.part $@
+	@echo "cts: timing the resized tree, log in $(LOGS)/4_1_resized.log"
+	FROM_DB=$@ $(OPENROAD) -log $(LOGS)/4_1_resized.log flow/lanes8/cts_estimate.tcl > /dev/null
+	@grep -E "^cts_estimate:" $(LOGS)/4_1_resized.log
+endif
+
+# Place the spare clusters and the revision ties of the eight-lane part on the repaired tree, in filler space that is
+# taken out again before routing, since route.tcl reads 4_cts.odb
+ifeq ($(PART),lanes8)
+$(call stage_key,spares,flow/setup.tcl flow/libraries.tcl flow/lanes8/spares_fill.tcl flow/eco1/place.tcl \
+	flow/eco1/spares.tcl flow/lanes8/spares_unfill.tcl $(SDC),)
+
+$(BUILD)/4_cts.odb: $(REPAIR_END) $(BUILD)/spares.key
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "spares: filling the free sites, log in $(LOGS)/4_3_fill.log"
+	@FROM_DB=$< TO_DB=$(BUILD)/4_3_filled.odb $(OPENROAD) -log $(LOGS)/4_3_fill.log flow/lanes8/spares_fill.tcl \
+		> $(LOGS)/4_3_fill.out 2>&1 || { grep -E "^Error" $(LOGS)/4_3_fill.out; exit 1; }
+	@grep -E "^spares_fill:" $(LOGS)/4_3_fill.log
+	@echo "spares: spare clusters and revision ties, log in $(LOGS)/4_3_spares.log"
+	@FROM_DB=$(BUILD)/4_3_filled.odb TO_DB=$(BUILD)/4_3_spares.odb REPORT=$(BUILD)/reports/spares.txt \
+		DISPLACED=$(BUILD)/reports/displaced_fillers.txt $(OPENROAD) -log $(LOGS)/4_3_spares.log flow/eco1/spares.tcl \
+		> $(LOGS)/4_3_spares.out 2>&1 || { grep -E "^Error" $(LOGS)/4_3_spares.out; exit 1; }
+	@grep -E "^eco1_spares:" $(LOGS)/4_3_spares.log
+	@echo "spares: removing the fillers, log in $(LOGS)/4_3_unfill.log"
+	@FROM_DB=$(BUILD)/4_3_spares.odb TO_DB=$(BUILD)/4_spares.odb $(OPENROAD) -log $(LOGS)/4_3_unfill.log \
+		flow/lanes8/spares_unfill.tcl > $(LOGS)/4_3_unfill.out 2>&1 || { grep -E "^Error" $(LOGS)/4_3_unfill.out; exit 1; }
+	@grep -E "^spares_unfill:" $(LOGS)/4_3_unfill.log
+	cp $(BUILD)/4_spares.odb $@
+endif
 
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
 	@mkdir -p $(LOGS)

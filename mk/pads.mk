@@ -2,6 +2,7 @@
 
 PAD_MAP_DB ?= $(BUILD)/3_place.odb
 PAD_CHECK := $(BUILD)/pad_map
+PAD_MAP_TITLE := $(if $(filter lanes8,$(PART)),Eight-lane pad map,Pad map)
 
 .PHONY: pad-map-csv check-pad-map check-pad-map-fault
 
@@ -19,7 +20,7 @@ check-pad-map: $(PAD_MAP_DB)
 	@rm -f $(PAD_CHECK)/pad_map.csv
 	@PAD_MAP_DB=$(PAD_MAP_DB) PAD_MAP_CSV=$(PAD_CHECK)/pad_map.csv $(OPENROAD) scripts/pad_map.tcl \
 		> $(PAD_CHECK)/pad_map.log 2>&1; status=$$?; grep -E "pad_map:|Error" $(PAD_CHECK)/pad_map.log; exit $$status
-	python3 scripts/check_pad_map.py $(PAD_CHECK)/pad_map.csv doc/integration.rst
+	python3 scripts/check_pad_map.py $(PAD_CHECK)/pad_map.csv doc/integration.rst "$(PAD_MAP_TITLE)"
 
 # The check must reject swapped pads, an unreadable table and a missing database
 check-pad-map-fault: $(PAD_MAP_DB)
@@ -31,7 +32,7 @@ check-pad-map-fault: $(PAD_MAP_DB)
 	@PAD_MAP_DB=$(PAD_CHECK)/swapped.odb PAD_MAP_CSV=$(PAD_CHECK)/swapped.csv $(OPENROAD) scripts/pad_map.tcl \
 		> $(PAD_CHECK)/pad_map_swapped.log 2>&1 || { \
 		cat $(PAD_CHECK)/pad_map_swapped.log; echo "check-pad-map-fault: FAIL, no pad map of the swapped pads"; exit 1; }
-	@if python3 scripts/check_pad_map.py $(PAD_CHECK)/swapped.csv doc/integration.rst > $(PAD_CHECK)/swapped.out; then \
+	@if python3 scripts/check_pad_map.py $(PAD_CHECK)/swapped.csv doc/integration.rst "$(PAD_MAP_TITLE)" > $(PAD_CHECK)/swapped.out; then \
 		cat $(PAD_CHECK)/swapped.out; echo "check-pad-map-fault: FAIL, the check passed swapped pads"; exit 1; fi
 	@cat $(PAD_CHECK)/swapped.out
 	@grep -q "net: layout core_clk, table adc_clk" $(PAD_CHECK)/swapped.out && \
@@ -41,11 +42,11 @@ check-pad-map-fault: $(PAD_MAP_DB)
 	@echo "check-pad-map-fault: the check caught the swapped pads"
 
 # Replace the x coordinate of pad 1 with a letter in a copy of the table
-	@sed '/^\.\. csv-table:: Pad map/,/^[^ ]/ s/^\(   1, [a-z]*, [^,]*, [^,]*, \)[0-9.]*,/\1x,/' doc/integration.rst \
+	@sed '/^\.\. csv-table:: $(PAD_MAP_TITLE)/,/^[^ ]/ s/^\(   1, [a-z]*, [^,]*, [^,]*, \)[0-9.]*,/\1x,/' doc/integration.rst \
 		> $(PAD_CHECK)/unreadable.rst
 	@grep -q "^   1, .*, x," $(PAD_CHECK)/unreadable.rst || { \
 		echo "check-pad-map-fault: FAIL, pad 1 of the table has no x coordinate to replace"; exit 1; }
-	@if python3 scripts/check_pad_map.py $(PAD_CHECK)/swapped.csv $(PAD_CHECK)/unreadable.rst \
+	@if python3 scripts/check_pad_map.py $(PAD_CHECK)/swapped.csv $(PAD_CHECK)/unreadable.rst "$(PAD_MAP_TITLE)" \
 		> $(PAD_CHECK)/unreadable.out; then \
 		cat $(PAD_CHECK)/unreadable.out; echo "check-pad-map-fault: FAIL, the check read a row without a number"; exit 1; fi
 	@cat $(PAD_CHECK)/unreadable.out

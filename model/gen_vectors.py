@@ -432,7 +432,10 @@ def compare(expected, actual):
                 differences.append("missing " + relative)
             elif not filecmp.cmp(path, other, shallow=False):
                 differences.append("differs " + relative)
-    for root, _, files in os.walk(expected):
+    for root, folders, files in os.walk(expected):
+        # Skip the eight-lane set inside the six-lane folder, which has a check of its own
+        if root == expected:
+            folders[:] = [folder for folder in folders if folder != "lanes8"]
         for file in files:
             relative = os.path.relpath(os.path.join(root, file), expected)
             if file.endswith(".hex") and not os.path.exists(os.path.join(actual, relative)):

@@ -125,6 +125,39 @@ set gap [expr {([[[dict get $macros u_coef] getBBox] xMax] + [[[dict get $macros
 set offset [expr {[pad_center u_pad_s_core_clk x] - $gap}]
 verdict core_clk_pad [expr {abs($offset) <= $pad_width * $dbu / 2}] [format "%.1f um from the middle of the trunk gap" [um $offset]]
 
+# Core ring room on every side of the core
+set ring_room [expr {$sealring_offset + $bondpad_size + $pad_height + $ring_clearance}]
+set room [expr {min([um [expr {[$core xMin] - [$die xMin]}]], [um [expr {[$core yMin] - [$die yMin]}]], \
+    [um [expr {[$die xMax] - [$core xMax]}]], [um [expr {[$die yMax] - [$core yMax]}]])}]
+verdict ring_room [expr {$room >= $ring_room - 1e-6}] [format "%.2f um between core and die edge at the least, %.0f um needed" $room $ring_room]
+
+# The eight-lane die is the smallest whole-micron square that keeps that room, with the slots spread evenly
+if {[info exists ::env(PART)] && $::env(PART) eq "lanes8"} {
+    set die_side [um [$die dx]]
+    set core_side [um [$core dx]]
+    set smaller [expr {$die_side - 1}]
+    set smaller_x [expr {floor(($smaller - $core_side) / 2 / $site_width) * $site_width}]
+    set smaller_y [expr {floor(($smaller - $core_side) / 2 / $row_height) * $row_height}]
+    set smaller_room [expr {min($smaller_x, $smaller_y, $smaller - $smaller_x - $core_side, $smaller - $smaller_y - $core_side)}]
+    verdict die_side [expr {$die_side == round($die_side) && $smaller_room < $ring_room}] \
+        [format "%.2f um die, a die 1 um smaller would leave %.2f um" $die_side $smaller_room]
+    set pitch [expr {($die_side - 2 * ($ring_room - $ring_clearance)) / 20}]
+    set uneven {}
+    foreach side {w e} axis {y y} {
+        foreach inst [$block getInsts] {
+            if {[regexp "^u_pad_${side}_" [$inst getName]]} {
+                set center [um [pad_center [$inst getName] $axis]]
+                set slot [expr {($center - ($ring_room - $ring_clearance)) / $pitch - 0.5}]
+                if {abs($slot - round($slot)) * $pitch > 1.0} {
+                    lappend uneven [format "%s at %.1f um" [$inst getName] $center]
+                }
+            }
+        }
+    }
+    verdict pad_pitch [expr {![llength $uneven]}] [format "%d west and east pads off the %.2f um slot pitch %s" \
+        [llength $uneven] $pitch [lrange $uneven 0 2]]
+}
+
 # Unit fences, their members inside and their density
 foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]

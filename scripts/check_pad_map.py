@@ -4,7 +4,7 @@ import csv
 import re
 import sys
 
-TITLE = "Pad map"
+TITLE = sys.argv[3] if len(sys.argv) > 3 else "Pad map"
 COLUMNS = {"Pad": "order", "Side": "side", "Net": "net", "Cell": "cell", "x (um)": "x_um", "y (um)": "y_um"}
 TOLERANCE_UM = 0.001
 

@@ -50,13 +50,16 @@ signoff_step() {
 }
 
 step vectors python3 model/gen_vectors.py --check
+step lanes8_vectors python3 model/gen_vectors.py --lanes 8 --out tests/cases/lanes8 --check
 step eco1_sources make eco1-src
 step eco2_sources make eco2-src
 step eco3_sources make eco3-src
+step lanes8_sources make lanes8-src
 
-# Judge the four configurations side by side, since their mutant runs take most of the time. With THREADS=8 each
-# takes four jobs, about one for each of the 15 cores of the CI machine.
-jobs=$(( threads > 1 ? threads / 2 : 1 ))
+# Judge the five configurations side by side, since their mutant runs take most of the time, with three jobs each
+# for the 15 cores of the CI machine at THREADS=8. The eight-lane part's placement runs beside them.
+jobs=$(( threads > 2 ? threads * 3 / 8 : 1 ))
+begin_step lanes8_flow make lanes8-ci-flow THREADS=4
 begin_step function signoff_step run signoff/pdet.toml --only "$function_checks" --out build/ci/function -j "$jobs"
 begin_step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench,coverage,mutants \
   --out build/ci/eco1_function -j "$jobs"
@@ -64,10 +67,14 @@ begin_step eco2_function signoff_step run signoff/pdet_eco2.toml --only lock,des
   --out build/ci/eco2_function -j "$jobs"
 begin_step eco3_function signoff_step run signoff/pdet_eco3.toml --only lock,design,bench,coverage,mutants \
   --out build/ci/eco3_function -j "$jobs"
+begin_step lanes8_function signoff_step run signoff/pdet_lanes8.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/lanes8_function -j "$jobs"
 end_step function
 end_step eco1_function
 end_step eco2_function
 end_step eco3_function
+end_step lanes8_function
+end_step lanes8_flow
 
 # Build the bench faults beside the placement, whose make finds every stage key already written
 begin_step flow make ci-flow THREADS="$threads"
@@ -82,10 +89,14 @@ step floorplan make check-floorplan THREADS="$threads"
 step floorplan_fault make check-floorplan-fault THREADS="$threads"
 step pad_map make check-pad-map THREADS="$threads"
 step pad_map_fault make check-pad-map-fault THREADS="$threads"
+step lanes8_early signoff_step run signoff/pdet_lanes8.toml --early build/pdet_lanes8/3_place.odb \
+  --out build/ci/lanes8_early -j "$threads"
+step lanes8_pad_map make check-pad-map check-pad-map-fault PART=lanes8 LANES=8 BUILD=build/pdet_lanes8 \
+  THREADS="$threads"
 
 # Show the verdicts
 grep -h "^SIGNOFF" build/ci/function.log build/ci/eco1_function.log build/ci/eco2_function.log \
-  build/ci/eco3_function.log build/ci/early.log \
+  build/ci/eco3_function.log build/ci/early.log build/ci/lanes8_function.log build/ci/lanes8_early.log \
   2>/dev/null || true
 [ -z "$failures" ] || echo "ci: failed steps:$failures"
 echo "$passed passed, $failed failed"

@@ -80,9 +80,20 @@ source flow/macros.tcl
 source flow/pads.tcl
 source flow/regions.tcl
 
-# Spread the tie cells over their loads
+# Spread the tie cells over their loads, holding the revision ties, which the repair would replace by one renamed tie
+# a load. Release them before the grid's global_connect, which skips held cells without a warning.
+set revision_ties [lmap inst [$block getInsts] { expr {[string match u_core.u_tap.u_rev.u_ver* [$inst getName]] ? $inst : [continue]} }]
+if {[llength $revision_ties] != 8} {
+    error "expected 8 revision tie cells, found [llength $revision_ties]"
+}
+foreach inst $revision_ties {
+    $inst setDoNotTouch 1
+}
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_high /]] 0]
+foreach inst $revision_ties {
+    $inst setDoNotTouch 0
+}
 
 source flow/pdn.tcl
 
