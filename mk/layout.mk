@@ -161,7 +161,7 @@ SIGNOFF_CONFIG ?= signoff/pdet.toml
 # to avoid overwriting those of the base layout.
 ifeq ($(BUILD),$(BASE_BUILD))
 FINAL_GDS := $(BUILD)/6_final.gds
-CHECK_DIR := build
+CHECK_DIR := $(if $(filter lanes8,$(PART)),$(BUILD)/checks,build)
 else
 FINAL_GDS := $(abspath $(BUILD)/6_final.gds)
 CHECK_DIR := $(BUILD)/checks

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 # Log the checks of an ECO layout beside it, where its make targets keep their scratch files
 build=${BUILD:-build/pdet}
 logs=build/own
-[ "${BASE_BUILD:-$build}" = "$build" ] || logs=$build/checks/own
+[ "${BASE_BUILD:-$build}" = "$build" ] && [ "${PART:-pdet}" = pdet ] || logs=$build/checks/own
 mkdir -p "$logs"
 echo "own_checks: layout in $build, logs in $logs"
 passed=0
