@@ -351,9 +351,9 @@ with LANES = 8 (:doc:`spec`, Eight-lane part), and run 17 is its first pass.
    * - M4
      - The lost word's fourth ``COEF_DATA`` word arrives two core edges after the Update-DR. A host that reads
        ``COEF_BUSY`` 0 before a board test controller starts a march, and then sends its next word onto that edge,
-       still loses it, so checking ``COEF_BUSY`` first does not protect chips of versions 1 to 3.
+       still loses it, so checking ``COEF_BUSY`` first does not protect chips of versions 1 to 3 of part 0x5044.
      - medium
-     - On chips of versions 1 to 3, reload the coefficient table after any march, and where one controller drives
+     - On chips of versions 1 to 3 of part 0x5044, reload the coefficient table after any march, and where one controller drives
        both the TAP and SPI, send no coefficient word from the ``BIST_CTRL`` Update-DR until ``BIST_STATUS`` reads
        done.
      - No run, since these are rules for software and test programs: :doc:`integration` (Coefficients around a

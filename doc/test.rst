@@ -346,13 +346,13 @@ Every status other than 0xFF with done at 1 fails the die.
 The march overwrites every SRAM, the coefficients included. After BIST the receiver restarts as after a reset, so
 load the coefficients again before search.
 
-A test program that loads coefficients over SPI around a march must keep two rules on chips of IDCODE versions 1 to
-3 (releases 1.0 to 1.2), which lose a word whose fourth ``COEF_DATA`` word falls on the second core edge after the
+A test program that loads coefficients over SPI around a march must keep two rules on chips of part 0x5044 with
+IDCODE versions 1 to 3 (releases 1.0 to 1.2), which lose a word whose fourth ``COEF_DATA`` word falls on the second core edge after the
 ``BIST_CTRL`` Update-DR of step 3. Reload the whole coefficient table after any march, completed or abandoned, and
 send no coefficient word from that Update-DR until ``BIST_STATUS`` reads done, or until BIST mode has ended if the
 march was abandoned. Reading ``COEF_BUSY`` before the Update-DR does not protect the word, because the lost word
-arrives after it. Chips of version 4 hold that word until the march hands the SRAM ports back, as they hold any word
-sent during the march (:doc:`interface`, Requests that meet).
+arrives after it. Chips of version 4 of part 0x5044, and every version of part 0x5048, hold that word until the march hands the SRAM
+ports back, as they hold any word sent during the march (:doc:`interface`, Requests that meet).
 
 Simulations
 -----------

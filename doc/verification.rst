@@ -148,10 +148,11 @@ Known weaknesses
 * A packet that the ADC stop ends after its ``out_clk`` has started but before the first falling edge sends no word,
   as :doc:`interface` (Output bus) says. The ``fast_adc`` run accepts such a packet among its outcomes, with
   ``PKT_TRUNC``, but does not count the ``out_clk`` cycles that it makes without a word.
-* In IDCODE versions 1 to 3 (releases 1.0 to 1.2), a coefficient word whose fourth ``COEF_DATA`` word falls on the
+* In IDCODE versions 1 to 3 of part 0x5044 (releases 1.0 to 1.2), a coefficient word whose fourth ``COEF_DATA`` word falls on the
   second core edge after the Update-DR that starts a march is lost without ``COEF_DROP`` (:doc:`interface`,
   Requests that meet). A simulation of the RTL outside the bench showed it, and the bench of those releases places
-  no word in that cycle. Version 4 (release 1.3) fixes it, and its bench checks that edge (Release 1.3 above).
+  no word in that cycle. Version 4 of part 0x5044 (release 1.3) fixes it, as does every version of part 0x5048, and the bench of both
+checks that edge (Release 1.3 above).
   :doc:`integration` gives the rules that avoid the loss on the earlier chips.
 * Up to release 1.2, no run abandons a march that holds a coefficient word by an instruction (only by the TAP
   reset). No run writes a coefficient word in BIST mode with ``SEARCH_EN`` at 1.

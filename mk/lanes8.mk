@@ -13,7 +13,8 @@ LANES8_CHECK_VARS := PART=lanes8 LANES=8 BUILD=$(LANES8) SIGNOFF_CONFIG=signoff/
 $(shell mkdir -p $(LANES8); key=$$(cat $(LANES8_SOURCES) | sha1sum | cut -c1-16); \
 	[ "$$(cat $(LANES8)/lanes8_src.key 2>/dev/null)" = "$$key" ] || echo "$$key" > $(LANES8)/lanes8_src.key)
 
-.PHONY: lanes8 lanes8-src lanes8-ci-flow signoff-lanes8 own-checks-lanes8 views-lanes8
+.PHONY: lanes8 lanes8-src lanes8-ci-flow lanes8-place-timing picture-lanes8 signoff-lanes8 own-checks-lanes8 \
+	views-lanes8
 
 lanes8-src: $(LANES8)/src/design.json
 
@@ -28,6 +29,19 @@ lanes8: lanes8-src
 # Synthesis through global placement, with the checks that CI makes of the six-lane part
 lanes8-ci-flow: lanes8-src
 	$(LANES8_MAKE) ci-flow check-floorplan check-floorplan-fault
+
+# Placed timing before the tree in every mode, with the paths that the eight-lane placements of the frozen RTL missed
+lanes8-place-timing: lanes8-src
+	$(LANES8_MAKE) $(LANES8)/3_place.odb
+	@for mode in func shift capture bist tap; do \
+		MODE=$$mode BUILD=$(LANES8) $(OPENROAD) -log $(LANES8)/logs/3_timing_$$mode.log flow/lanes8/place_timing.tcl \
+			> $(LANES8)/logs/3_timing_$$mode.out 2>&1 || { grep -E "^Error" $(LANES8)/logs/3_timing_$$mode.out; exit 1; }; \
+		grep -E "^place_timing:" $(LANES8)/logs/3_timing_$$mode.log; \
+	done
+
+# Picture of the final layout for the run record
+picture-lanes8: lanes8
+	$$PYTHON_EXE scripts/layout_picture.py $(LANES8)/6_final.def runs/pdet_lanes8_routed.png
 
 # Judge the part beside its own checks, then build its hand-off views from the extraction that its sign-off timed
 signoff-lanes8: private SHELL := /bin/bash
