@@ -126,7 +126,10 @@ def case_noise(lanes):
 # The split needs a first detection at most 16 sweeps ahead of a fully aligned
 # sweep and the noise to favour a different branch in each, so the noise seed and
 # THRESH were searched for each lane count.
-PHASE_TUNING = {6: dict(seed=4, thresh=104), 8: dict(seed=32, thresh=96)}
+# At eight lanes the two peaks are left only 300 apart (175,865 and 175,565), less
+# than one step of the rounded I of branch B's hypothesis 3, so a fault in the low
+# bits of that lane's I accumulator shows as the wrong stronger branch.
+PHASE_TUNING = {6: dict(seed=4, thresh=104), 8: dict(seed=69, thresh=88)}
 
 
 def case_mrc_phase(lanes):
