@@ -58,20 +58,20 @@ foreach pin [sta::all_registers -clock_pins] {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
 }
-set leaves {}
+set buffers {}
 set dummies {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match clkload* [$inst getName]]} {
         dict incr dummies $master
     } elseif {[string match clkbuf_* [$inst getName]]} {
-        dict incr leaves $master
+        dict incr buffers $master
     }
 }
 puts [format "cts_estimate: %s, func mode at the slow corner, %d core_clk sinks, mean arrival %.4f ns, insertion %.4f ns,\
     skew %.4f ns, worst clock-pin slew %.4f ns" [file tail $::env(FROM_DB)] $count $mean $latest [expr {$latest - $earliest}] \
     $slew]
 puts [format "cts_estimate: %s, worst setup slack %.3f ns, worst hold slack %.3f ns" [file tail $::env(FROM_DB)] $setup $hold]
-foreach {kind sizes} [list "clkbuf cells" $leaves "dummy loads" $dummies] {
+foreach {kind sizes} [list "clkbuf cells" $buffers "dummy loads" $dummies] {
     puts "cts_estimate: [file tail $::env(FROM_DB)], $kind [join [lmap {size number} [lsort -stride 2 $sizes] {string cat "$number $size"}] {, }]"
 }
