@@ -57,9 +57,11 @@ step eco3_sources make eco3-src
 step lanes8_sources make lanes8-src
 
 # Judge the five configurations side by side, since their mutant runs take most of the time, with three jobs each
-# for the 15 cores of the CI machine at THREADS=8. The eight-lane part's placement runs beside them.
+# for the 15 cores of the CI machine at THREADS=8. Both parts are placed, and the bench faults built, beside them.
 jobs=$(( threads > 2 ? threads * 3 / 8 : 1 ))
-begin_step lanes8_flow make lanes8-ci-flow THREADS=4
+flow_threads=$(( threads > 2 ? threads * 3 / 8 : 1 ))
+begin_step flow make ci-flow THREADS="$flow_threads"
+begin_step lanes8_flow make lanes8-ci-flow THREADS="$flow_threads"
 begin_step function signoff_step run signoff/pdet.toml --only "$function_checks" --out build/ci/function -j "$jobs"
 begin_step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench,coverage,mutants \
   --out build/ci/eco1_function -j "$jobs"
@@ -69,20 +71,12 @@ begin_step eco3_function signoff_step run signoff/pdet_eco3.toml --only lock,des
   --out build/ci/eco3_function -j "$jobs"
 begin_step lanes8_function signoff_step run signoff/pdet_lanes8.toml --only lock,design,bench,coverage,mutants \
   --out build/ci/lanes8_function -j "$jobs"
-end_step function
-end_step eco1_function
-end_step eco2_function
-end_step eco3_function
-end_step lanes8_function
-end_step lanes8_flow
-
-# Build the bench faults beside the placement, whose make finds every stage key already written
-begin_step flow make ci-flow THREADS="$threads"
 begin_step bench_coef_fault make bench-coef-fault
 begin_step bench_march_edge_fault make bench-march-edge-fault
-end_step flow
-end_step bench_coef_fault
-end_step bench_march_edge_fault
+for name in function eco1_function eco2_function eco3_function lanes8_function bench_coef_fault \
+  bench_march_edge_fault flow lanes8_flow; do
+  end_step "$name"
+done
 
 step early signoff_step run signoff/pdet.toml --early build/pdet/3_place.odb --out build/ci/early -j "$threads"
 step floorplan make check-floorplan THREADS="$threads"
