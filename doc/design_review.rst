@@ -413,7 +413,7 @@ with LANES = 8 (:doc:`spec`, Eight-lane part), and run 17 is its first pass.
      - The first placement of the part reports the paths from the metric unit into ``diversity``, ``replay_busy``,
        the weights and the stronger- and weaker-peak registers, beside coefficient column 3.
      - ``flow/lanes8/place_timing.tcl`` on the first placement (run 17): the metric unit into ``weak_m`` is the worst
-       path of func and bist at -0.011 ns, ``replay_busy`` +6.825 ns and the weights +2.356 ns, all within the
+       path of func and bist at +0.013 ns, ``replay_busy`` +6.691 ns and the weights +2.215 ns, all within the
        -0.43 ns allowed before the clock tree (:doc:`spec`, Eight-lane part). Estimates from placement parasitics.
 
 Hold buffers are 0.64% of the cell area in run 13 (``scripts/hold_share.tcl``), against the 8% limit and the 1.1% to

@@ -1828,10 +1828,34 @@ position of every pad.
 Spare cells and revision ties
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare clusters and the revision tie pairs are placed by the part's own flow after the clock tree, not by an ECO.
-The clusters follow the cover rule of release 1.1 under Spare cells: every standard cell within 120 um of a cluster,
-and a second cover at 90 um over the control units. Run 17 had not reached that stage, so the number of clusters,
-their cells and their reach are not yet measured.
+The spare clusters and the revision tie pairs are placed by the part's own flow after the clock tree and its
+repairs, not by an ECO. The stage fills the free sites with fillers, runs the spare placement of release 1.1
+(``flow/eco1/spares.tcl``), which places cells in filler space only, and takes the fillers out again before routing
+(``flow/lanes8/spares_fill.tcl`` and ``spares_unfill.tcl``). The clusters follow the cover rule of release 1.1 under
+Spare cells: every standard cell within 120 um of a cluster, and a second cover at 90 um over the control units. The
+revision ties are held through the tie repair of the floorplan, which would otherwise give every load a renamed tie
+of its own, and the spare placement puts each pair side by side beside its load in the TAP pocket.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Run 17
+   * - clusters
+     - 93 (81 for the 120 um cover, 12 more for the control units)
+   * - spare cells
+     - 1,207, 2.27% of 53,170 standard cells, with 463 ties
+   * - reach to the nearest cluster
+     - median 72.8 um, largest 128.6 um, 99.94% of cells within 120 um
+   * - clock leaves added for spare flops
+     - 72
+   * - spare gate test enables on a tie
+     - 10
+   * - revision tie pairs
+     - 4, at (1,332.96, 1,769.04) to (1,355.52, 1,750.14) um on the die
+
+Detailed placement after the fillers are removed moved no cell. The spare flops are not in the scan chains.
 
 Clock tree
 ~~~~~~~~~~
@@ -1855,19 +1879,21 @@ the clock-tree stage of this part, before the timing repair. The limits are thos
      - 4,885
      - \-
    * - arrival before balancing
-     - 1.765 to 3.139 ns
+     - 1.792 to 3.041 ns
      - \-
    * - delay cells added to balance
-     - 218
+     - 197
      - \-
    * - insertion delay
-     - 3.178 ns
+     - 3.097 ns
      - 3.5 ns
    * - skew
-     - 0.246 ns
+     - 0.277 ns
      - 0.6 ns
 
-These are the figures of the built tree after legalization, before the leaves are sized and before any repair.
+These are the figures of the built tree after legalization, before the leaves are sized and before any repair. The
+leaf sizing then took 726 of 739 leaves to smaller buffers (661 to ``sg13g2_buf_8``) and 322 dummy loads to drive 1,
+which moved the mean arrival from 2.986 ns to 2.966 ns on the placement estimate, with skew 0.319 ns.
 
 Placed timing and scan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1884,20 +1910,20 @@ worst path of each clock and of the paths that the eight-lane placements of runs
      - Worst setup (ns)
      - Path
    * - func
-     - -0.011
-     - ``u_metric.g_branch[1].best_m[30]`` to ``u_diversity.weak_m[29]``
+     - +0.013
+     - ``u_metric.g_branch[0].best_m[31]`` to ``u_diversity.weak_m[30]``
    * - capture
-     - -0.061
-     - ``adc_frame`` to ``u_capture.hold[25]``
+     - -0.178
+     - ``adc_frame`` to ``u_capture.hold[26]``
    * - bist
-     - -0.011
+     - +0.013
      - as in func
    * - shift
-     - +13.289
-     - ``u_diversity.entry_a_shift_select[1]`` to ``out_data[5]``
+     - +13.404
+     - ``u_capture.smp_valid`` to ``out_data[0]``
    * - tap
-     - +25.315
-     - ``u_tap.tdo_reg`` to ``tap_tdo``
+     - +25.326
+     - ``u_tap.tdo_en_reg`` to ``tap_tdo``
 
 .. list-table::
    :header-rows: 1
@@ -1907,26 +1933,28 @@ worst path of each clock and of the paths that the eight-lane placements of runs
      - Run 17 (ns)
      - Earlier eight-lane placements (ns)
    * - metric unit into the weaker-peak register ``weak_m``
-     - -0.011
+     - +0.013
      - +0.07, scratch placement with ideal clocks
    * - ``replay_busy`` into ``diversity``
-     - +6.825
+     - +6.691
      - -3.93 into ``strong_m`` (run 3)
    * - ratio compare into the weights ``result_w_b``
-     - +2.356
+     - +2.215
      - -1.36 (run 2)
    * - into the stronger-peak register ``strong_m``
-     - +3.721
+     - +3.202
      - \-
    * - into coefficient column 3
-     - +1.747
+     - +1.887
      - \-
    * - from lane column 3 into the metric unit
-     - +1.574
+     - +1.240
      - \-
 
 Every mode is within the allowance. The peak to weaker-peak path is now the worst of the part in func and bist mode.
-``out_clk`` keeps +5.564 ns and ``adc_clk`` +103.375 ns.
+``out_clk`` keeps +5.673 ns and ``adc_clk`` +103.500 ns. These figures are from the placement that run 17 built on,
+after the revision ties were held through the tie repair of the floorplan. The placement before that fix read
+-0.011 ns in func and bist and -0.061 ns in capture, on the same paths.
 
 The part has 4,963 scan flops (the 65 ``tap_tck`` flops stay out of scan), so by the rule under Scan chains chains 0
 to 2 hold 621 flops and chains 3 to 7 hold 620, and a shift of one pattern takes 621 cycles, 24.8 us at 25 MHz. Run 17
