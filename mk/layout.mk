@@ -105,6 +105,7 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
 	@grep -E "^route:|^\[INFO DRT-0267\]|^\[INFO ANT-0002\]" $(LOGS)/5_route.log
 
 # Repair timing on the routed database, one mode a round, each on the sign-off extraction of the last round
+ifneq ($(PART),lanes8)
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 	@mkdir -p $(LOGS)
 	@from=5_route; for mode in $(ECO_MODES); do \
@@ -118,6 +119,38 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 		grep -E "^eco:" $(LOGS)/5_eco_$$mode.log; \
 		from=5_eco_$$mode; \
 	done; cp $(BUILD)/$$from.odb $@
+else
+
+# The eight-lane part runs each round as a stage of its own, in func, capture and bist mode, and holds the reset
+# tree of the TAP after the capture round, whose resizes and pin swaps on it left global routes that stopped the
+# next round (RSZ-0074). Shift, tap and a second func round are left to the closure pass.
+$(call stage_key,eco_round,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FILL_EXTRACT) $(SDC),)
+$(call stage_key,reset_hold,flow/setup.tcl flow/libraries.tcl flow/lanes8/eco_reset_hold.tcl,)
+
+define eco_round
+$(BUILD)/5_eco_$(1).odb: $(BUILD)/$(2).odb $(BUILD)/eco_round.key
+	@mkdir -p $(LOGS) $(BUILD)/eco_$(1)
+	@echo "eco: extracting $(2).odb with its fill, log in $(BUILD)/eco_$(1)/fill_extract.log"
+	@bash scripts/fill_extract.sh $(BUILD) $(2) $(BUILD)/eco_$(1) > $(BUILD)/eco_$(1)/fill_extract.log 2>&1 || { \
+		tail -n 3 $(BUILD)/eco_$(1)/fill_extract.log; echo "eco: FAIL, no extraction of $(2).odb"; exit 1; }
+	@echo "eco: repair in $(1) mode, log in $(LOGS)/5_eco_$(1).log"
+	MODE=$(1) FROM_DB=$(BUILD)/$(2).odb TO_DB=$$@ SPEF_DIR=$(BUILD)/eco_$(1)/signoff/parasitics \
+		$(OPENROAD) -log $(LOGS)/5_eco_$(1).log flow/eco.tcl > /dev/null
+	@grep -E "^eco:" $(LOGS)/5_eco_$(1).log
+endef
+$(eval $(call eco_round,func,5_route))
+$(eval $(call eco_round,capture,5_eco_func))
+$(eval $(call eco_round,bist,5_eco_held))
+
+$(BUILD)/5_eco_held.odb: $(BUILD)/5_eco_capture.odb $(BUILD)/reset_hold.key
+	@echo "eco: holding the reset tree of the TAP, log in $(LOGS)/5_eco_held.log"
+	FROM_DB=$< TO_DB=$@ $(OPENROAD) -log $(LOGS)/5_eco_held.log flow/lanes8/eco_reset_hold.tcl > $(LOGS)/5_eco_held.out 2>&1 \
+		|| { grep -E "^Error" $(LOGS)/5_eco_held.out; exit 1; }
+	@grep -E "^eco_reset_hold:" $(LOGS)/5_eco_held.log | cut -c1-160
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_bist.odb
+	cp $< $@
+endif
 
 # Put strong buffers after the drivers that the extraction finds over a slew or load limit
 $(BUILD)/5_drive.odb: $(BUILD)/5_eco.odb $(BUILD)/drive.key
