@@ -121,11 +121,11 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 	done; cp $(BUILD)/$$from.odb $@
 else
 
-# The eight-lane part runs each round as a stage of its own, in func, capture and bist mode, and holds the reset
-# tree of the TAP after the capture round, whose resizes and pin swaps on it left global routes that stopped the
-# next round (RSZ-0074). Shift, tap and a second func round are left to the closure pass.
+# The eight-lane part runs each round as a stage of its own, in func and capture mode. The bist round stopped twice
+# in run 17 on the global routes of the TAP's reset tree (RSZ-0074), whose pins the capture round had resized and
+# swapped, once with that tree held by dont_touch, so the first pass leaves the bist, shift and tap rounds and a second
+# func round to the closure pass.
 $(call stage_key,eco_round,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FILL_EXTRACT) $(SDC),)
-$(call stage_key,reset_hold,flow/setup.tcl flow/libraries.tcl flow/lanes8/eco_reset_hold.tcl,)
 
 define eco_round
 $(BUILD)/5_eco_$(1).odb: $(BUILD)/$(2).odb $(BUILD)/eco_round.key
@@ -140,15 +140,8 @@ $(BUILD)/5_eco_$(1).odb: $(BUILD)/$(2).odb $(BUILD)/eco_round.key
 endef
 $(eval $(call eco_round,func,5_route))
 $(eval $(call eco_round,capture,5_eco_func))
-$(eval $(call eco_round,bist,5_eco_held))
 
-$(BUILD)/5_eco_held.odb: $(BUILD)/5_eco_capture.odb $(BUILD)/reset_hold.key
-	@echo "eco: holding the reset tree of the TAP, log in $(LOGS)/5_eco_held.log"
-	FROM_DB=$< TO_DB=$@ $(OPENROAD) -log $(LOGS)/5_eco_held.log flow/lanes8/eco_reset_hold.tcl > $(LOGS)/5_eco_held.out 2>&1 \
-		|| { grep -E "^Error" $(LOGS)/5_eco_held.out; exit 1; }
-	@grep -E "^eco_reset_hold:" $(LOGS)/5_eco_held.log | cut -c1-160
-
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco_bist.odb
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_capture.odb
 	cp $< $@
 endif
 
