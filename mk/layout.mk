@@ -141,8 +141,12 @@ endef
 $(eval $(call eco_round,func,5_route))
 $(eval $(call eco_round,capture,5_eco_func))
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco_capture.odb
-	cp $< $@
+$(call stage_key,spares_release,flow/setup.tcl flow/libraries.tcl flow/lanes8/spares_release.tcl,)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_capture.odb $(BUILD)/spares_release.key
+	FROM_DB=$< TO_DB=$@ $(OPENROAD) -log $(LOGS)/5_spares_release.log flow/lanes8/spares_release.tcl \
+		> $(LOGS)/5_spares_release.out 2>&1 || { grep -E "^Error" $(LOGS)/5_spares_release.out; exit 1; }
+	@grep -E "^spares_release:" $(LOGS)/5_spares_release.log
 endif
 
 # Put strong buffers after the drivers that the extraction finds over a slew or load limit
