@@ -190,9 +190,20 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - 0
      - 764,907 cells
      - :doc:`release_1_3`
+   * - 17
+     - ffcdab9 with ``eco/eco1`` to ``eco/eco3`` and ``part/lanes8``, LANES 8 (``pdet_lanes8``)
+     - first full pass of the eight-lane part to a filled, sealed GDS, full sign-off: FAIL on hold in shift mode, the
+       bond-pad routing row and the missing record row
+     - +0.013 placed; -0.502 at global route; +0.004 signed off
+     - 0.00
+     - -0.242
+     - 0
+     - 0
+     - 854,706
+     - :doc:`lanes8_first_pass`
 
 Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode. The slack
-of runs 8 to 16 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
+of runs 8 to 17 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
 Runs 11 to 13 give the figure at global route, on the routed extraction before the ECO, and after it.
 
 The placed layout of run 13:
@@ -220,4 +231,9 @@ The metal change of release 1.3 (run 16) over its final layout: the new wires in
 cluster c38 that it uses in blue (``make change-map``):
 
 .. image:: pdet_eco3_change.png
+   :width: 400
+
+The routed layout of the eight-lane part (run 17) with its fill (``make picture-lanes8``):
+
+.. image:: pdet_lanes8_routed.png
    :width: 400
