@@ -207,7 +207,9 @@ load, mostly in the two added lanes and their clock.
 What failed or went unchecked
 -----------------------------
 
-* Hold in shift mode at every corner (-0.242 ns at the slow corner), rows in ``signoff/pending``.
+* Hold in shift mode at every corner (-0.242 ns at the slow corner), rows in ``signoff/pending``. A shift-mode round
+  of ``flow/eco.tcl`` on ``5_hold.odb`` with the sign-off's extraction, tried in a scratch folder outside the flow,
+  took the round's own hold figure from -0.242 ns to +0.053 ns and routed 203 nets again. It is not in this layout.
 * Timing with the fill grounded (``make check-fill-timing``): the reset bound into the TAP, the shift hold path and
   two electrical limits.
 * The ECO rounds in bist, shift and tap mode and the second func round were not run.
