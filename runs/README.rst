@@ -192,8 +192,8 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - :doc:`release_1_3`
    * - 17
      - ffcdab9 with ``eco/eco1`` to ``eco/eco3`` and ``part/lanes8``, LANES 8 (``pdet_lanes8``)
-     - first full pass of the eight-lane part to a filled, sealed GDS, full sign-off: FAIL on hold in shift mode, the
-       bond-pad routing row and the missing record row
+     - first full pass of the eight-lane part to a filled, sealed GDS, full sign-off: OPEN on hold in shift mode and
+       the bond-pad routing row
      - +0.013 placed; -0.502 at global route; +0.004 signed off
      - 0.00
      - -0.242

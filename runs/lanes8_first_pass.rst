@@ -127,8 +127,14 @@ the part had pending rows or a row in ``runs/signoff.csv``:
 Setup meets in every mode: the reset bound into the TAP, which the flow's own timing read at -0.13 ns, meets in the
 sign-off's timing. The hold miss is in shift mode. The clock of ``dout_reg[45]`` passes the tree's delay cell
 ``clk_delay_1207697`` (a ``sg13g2_buf_1``), which drives 129 fF at 0.81 ns of slew once spare flops hang on its net,
-and the first pass ran no shift-mode ECO round to mend it. The misses are rows of ``signoff/pending``, and a second
-sign-off with ``--record`` wrote the part's row of ``runs/signoff.csv``.
+and the first pass ran no shift-mode ECO round to mend it. The misses are rows of ``signoff/pending``. A second
+sign-off of the same layout with ``--record`` (``--out build/signoff/pdet_lanes8_record``) wrote the part's rows of
+``runs/signoff.csv`` and ended ``SIGNOFF OPEN``, open only on those rows:
+
+.. code-block:: none
+
+   SIGNOFF OPEN pdet_lanes8 (not signed off): 27 passed; open: routing, slack; not applicable: frozen, rebuilt, levels,
+   faults, record
 
 Own checks
 ----------
