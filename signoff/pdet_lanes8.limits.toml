@@ -102,3 +102,14 @@ against = "mean"
 [[goal]]
 figure = "bench_search_permille"
 min = 1000
+
+# outline of the eight-lane part from its first synthesis: square core of 1512.00 um for 53% utilization, die from
+# the pad ring, 2268 um square; the core goal sits 1 um2 above 1512.00 squared so that rounding of the corner
+# coordinates cannot fail it, where one more site of width would add 726 um2
+[[goal]]
+figure = "die_area_um2"
+max = 5143824
+
+[[goal]]
+figure = "core_area_um2"
+max = 2286145
