@@ -54,7 +54,7 @@ $(REPAIR_END): $(REPAIR_START)
 # estimate of the wires, before the repairs
 ifeq ($(PART),lanes8)
 $(call stage_key,leaves,flow/setup.tcl flow/lanes8/cts_estimate.tcl flow/eco2/load.tcl flow/eco2/clock_net.tcl \
-	flow/eco2/resize.tcl $(SDC),)
+	flow/eco2/resize.tcl flow/lanes8/clock_slew.tcl $(SDC),)
 
 $(BUILD)/4_1_leaves.odb: $(BUILD)/4_1_cts.odb $(BUILD)/leaves.key
 	@mkdir -p $(LOGS) $(BUILD)/reports
@@ -68,7 +68,12 @@ $(BUILD)/4_1_leaves.odb: $(BUILD)/4_1_cts.odb $(BUILD)/leaves.key
 	@grep -E "^eco2_resize:" $(LOGS)/4_1_leaves.log
 	@grep -qE "^eco2_resize: [0-9]+ of [1-9][0-9]* leaves resized" $(LOGS)/4_1_leaves.log || { \
 		echo "cts: FAIL, no clock leaf resized in $<"; exit 1; }
-	@mv $@.part $@
+	@echo "cts: clock-pin slew at the slow corner, log in $(LOGS)/4_1_slew.log"
+	FROM_DB=$@.part TO_DB=$@.slew $(OPENROAD) -log $(LOGS)/4_1_slew.log flow/lanes8/clock_slew.tcl \
+		> $(LOGS)/4_1_slew.out 2>&1 || { grep -E "^Error" $(LOGS)/4_1_slew.out; exit 1; }
+	@grep -E "^clock_slew: (before|[0-9]+ tree)" $(LOGS)/4_1_slew.log
+	@rm -f $@.part
+	@mv $@.slew $@
 	@echo "cts: timing the resized tree, log in $(LOGS)/4_1_resized.log"
 	FROM_DB=$@ $(OPENROAD) -log $(LOGS)/4_1_resized.log flow/lanes8/cts_estimate.tcl > /dev/null
 	@grep -E "^cts_estimate:" $(LOGS)/4_1_resized.log
@@ -77,10 +82,19 @@ endif
 # Place the spare clusters and the revision ties of the eight-lane part on the repaired tree, in filler space that is
 # taken out again before routing, since route.tcl reads 4_cts.odb
 ifeq ($(PART),lanes8)
+$(call stage_key,reset_tree,flow/setup.tcl flow/lanes8/reset_tree.tcl $(SDC),)
 $(call stage_key,spares,flow/setup.tcl flow/libraries.tcl flow/lanes8/spares_fill.tcl flow/eco1/place.tcl \
-	flow/eco1/spares.tcl flow/lanes8/spares_unfill.tcl $(SDC),)
+	flow/eco1/spares.tcl flow/lanes8/spares_clock.tcl flow/lanes8/spares_unfill.tcl $(SDC),)
 
-$(BUILD)/4_cts.odb: $(REPAIR_END) $(BUILD)/spares.key
+# Build the TAP's reset tree again as two levels once the repairs are done
+$(BUILD)/4_2_reset.odb: $(REPAIR_END) $(BUILD)/reset_tree.key
+	@mkdir -p $(LOGS)
+	@echo "reset_tree: log in $(LOGS)/4_2_reset.log"
+	@FROM_DB=$< TO_DB=$@ $(OPENROAD) -log $(LOGS)/4_2_reset.log flow/lanes8/reset_tree.tcl \
+		> $(LOGS)/4_2_reset.out 2>&1 || { grep -E "^Error" $(LOGS)/4_2_reset.out; exit 1; }
+	@grep -E "^reset_tree:" $(LOGS)/4_2_reset.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_2_reset.odb $(BUILD)/spares.key
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@echo "spares: filling the free sites, log in $(LOGS)/4_3_fill.log"
 	@FROM_DB=$< TO_DB=$(BUILD)/4_3_filled.odb $(OPENROAD) -log $(LOGS)/4_3_fill.log flow/lanes8/spares_fill.tcl \
@@ -92,9 +106,13 @@ $(BUILD)/4_cts.odb: $(REPAIR_END) $(BUILD)/spares.key
 		> $(LOGS)/4_3_spares.out 2>&1 || { grep -E "^Error" $(LOGS)/4_3_spares.out; exit 1; }
 	@grep -E "^eco1_spares:" $(LOGS)/4_3_spares.log
 	@echo "spares: removing the fillers, log in $(LOGS)/4_3_unfill.log"
-	@FROM_DB=$(BUILD)/4_3_spares.odb TO_DB=$(BUILD)/4_spares.odb $(OPENROAD) -log $(LOGS)/4_3_unfill.log \
+	@FROM_DB=$(BUILD)/4_3_spares.odb TO_DB=$(BUILD)/4_3_unfilled.odb $(OPENROAD) -log $(LOGS)/4_3_unfill.log \
 		flow/lanes8/spares_unfill.tcl > $(LOGS)/4_3_unfill.out 2>&1 || { grep -E "^Error" $(LOGS)/4_3_unfill.out; exit 1; }
 	@grep -E "^spares_unfill:" $(LOGS)/4_3_unfill.log
+	@echo "spares: clock leaves of the spare flops, log in $(LOGS)/4_3_clock.log"
+	@FROM_DB=$(BUILD)/4_3_unfilled.odb TO_DB=$(BUILD)/4_spares.odb $(OPENROAD) -log $(LOGS)/4_3_clock.log \
+		flow/lanes8/spares_clock.tcl > $(LOGS)/4_3_clock.out 2>&1 || { grep -E "^Error" $(LOGS)/4_3_clock.out; exit 1; }
+	@grep -E "^spares_clock: ([0-9]+ spare|[0-9]+ spares moved|before|cluster)" $(LOGS)/4_3_clock.log
 	cp $(BUILD)/4_spares.odb $@
 endif
 
@@ -121,10 +139,10 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 	done; cp $(BUILD)/$$from.odb $@
 else
 
-# The eight-lane part runs each round as a stage of its own, in func and capture mode. The bist round stopped twice
-# in run 17 on the global routes of the TAP's reset tree (RSZ-0074), whose pins the capture round had resized and
-# swapped, once with that tree held by dont_touch, so the first pass leaves the bist, shift and tap rounds and a second
-# func round to the closure pass.
+# The eight-lane part runs each round as a stage of its own, in the modes of ECO_MODES, with a second func round
+# last. In its first pass the bist round stopped on the global routes of the TAP's reset tree (RSZ-0074) when the
+# repair tried to rebuffer that tree for the reset bound into the TAP; the tree is now built to meet that bound
+# (flow/lanes8/reset_tree.tcl), so the repair leaves it alone.
 $(call stage_key,eco_round,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FILL_EXTRACT) $(SDC),)
 
 define eco_round
@@ -133,17 +151,22 @@ $(BUILD)/5_eco_$(1).odb: $(BUILD)/$(2).odb $(BUILD)/eco_round.key
 	@echo "eco: extracting $(2).odb with its fill, log in $(BUILD)/eco_$(1)/fill_extract.log"
 	@bash scripts/fill_extract.sh $(BUILD) $(2) $(BUILD)/eco_$(1) > $(BUILD)/eco_$(1)/fill_extract.log 2>&1 || { \
 		tail -n 3 $(BUILD)/eco_$(1)/fill_extract.log; echo "eco: FAIL, no extraction of $(2).odb"; exit 1; }
-	@echo "eco: repair in $(1) mode, log in $(LOGS)/5_eco_$(1).log"
-	MODE=$(1) FROM_DB=$(BUILD)/$(2).odb TO_DB=$$@ SPEF_DIR=$(BUILD)/eco_$(1)/signoff/parasitics \
-		$(OPENROAD) -log $(LOGS)/5_eco_$(1).log flow/eco.tcl > /dev/null
+	@echo "eco: repair in $(3) mode, log in $(LOGS)/5_eco_$(1).log"
+	MODE=$(3) FROM_DB=$(BUILD)/$(2).odb TO_DB=$$@ SPEF_DIR=$(BUILD)/eco_$(1)/signoff/parasitics \
+		$(OPENROAD) -log $(LOGS)/5_eco_$(1).log flow/eco.tcl > $(LOGS)/5_eco_$(1).out 2>&1 || { \
+		grep -E "^Error|ERROR" $(LOGS)/5_eco_$(1).out; exit 1; }
 	@grep -E "^eco:" $(LOGS)/5_eco_$(1).log
 endef
-$(eval $(call eco_round,func,5_route))
-$(eval $(call eco_round,capture,5_eco_func))
+$(eval $(call eco_round,func,5_route,func))
+$(eval $(call eco_round,capture,5_eco_func,capture))
+$(eval $(call eco_round,bist,5_eco_capture,bist))
+$(eval $(call eco_round,shift,5_eco_bist,shift))
+$(eval $(call eco_round,tap,5_eco_shift,tap))
+$(eval $(call eco_round,func2,5_eco_tap,func))
 
 $(call stage_key,spares_release,flow/setup.tcl flow/libraries.tcl flow/lanes8/spares_release.tcl,)
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco_capture.odb $(BUILD)/spares_release.key
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_func2.odb $(BUILD)/spares_release.key
 	FROM_DB=$< TO_DB=$@ $(OPENROAD) -log $(LOGS)/5_spares_release.log flow/lanes8/spares_release.tcl \
 		> $(LOGS)/5_spares_release.out 2>&1 || { grep -E "^Error" $(LOGS)/5_spares_release.out; exit 1; }
 	@grep -E "^spares_release:" $(LOGS)/5_spares_release.log
