@@ -11,6 +11,9 @@ FILL_EXTRACT := scripts/fill_extract.sh flow/fill_trial.tcl flow/fill_timing.tcl
 $(call stage_key,eco,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FILL_EXTRACT) $(SDC),$(subst $(space),-,$(ECO_MODES)))
 $(call stage_key,drive,flow/setup.tcl flow/corners.tcl flow/eco_drive.tcl $(FILL_EXTRACT) constraints/func.sdc,)
 $(call stage_key,hold,flow/setup.tcl flow/corners.tcl flow/eco_hold.tcl $(FILL_EXTRACT) $(SDC),)
+ifeq ($(PART),lanes8)
+$(call stage_key,drive_again,flow/lanes8/drive_again.tcl flow/eco_drive.tcl,)
+endif
 $(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py,)
 
 .PHONY: cts route eco drive hold finish layout check-fill-timing check-fill-timing-fault check-clock-tree check-clock-tree-fault check-hold-share check-hold-share-fault \
@@ -183,7 +186,7 @@ $(BUILD)/5_drive.odb: $(BUILD)/5_eco.odb $(BUILD)/drive.key
 	@grep -E "^eco_drive:" $(LOGS)/5_drive.log
 
 # Delay the SRAM inputs that the drive buffers left short of hold, and split loads over the limit in test modes
-$(BUILD)/5_hold.odb: $(BUILD)/5_drive.odb $(BUILD)/hold.key
+$(BUILD)/5_hold.odb: $(BUILD)/5_drive.odb $(BUILD)/hold.key $(if $(filter lanes8,$(PART)),$(BUILD)/drive_again.key,)
 	@mkdir -p $(LOGS) $(BUILD)/eco_hold
 	@echo "eco_hold: extracting 5_drive.odb with its fill, log in $(BUILD)/eco_hold/fill_extract.log"
 	@bash scripts/fill_extract.sh $(BUILD) 5_drive $(BUILD)/eco_hold > $(BUILD)/eco_hold/fill_extract.log 2>&1 || { \
@@ -191,6 +194,18 @@ $(BUILD)/5_hold.odb: $(BUILD)/5_drive.odb $(BUILD)/hold.key
 	@echo "eco_hold: log in $(LOGS)/5_hold.log"
 	SPEF_DIR=$(BUILD)/eco_hold/signoff/parasitics $(OPENROAD) -log $(LOGS)/5_hold.log flow/eco_hold.tcl > /dev/null
 	@grep -E "^eco_hold:" $(LOGS)/5_hold.log
+ifeq ($(PART),lanes8)
+	@mv $@ $(BUILD)/5_hold_first.odb
+	@mkdir -p $(BUILD)/eco_drive_again
+	@echo "eco_drive: extracting 5_hold_first.odb with its fill, log in $(BUILD)/eco_drive_again/fill_extract.log"
+	@bash scripts/fill_extract.sh $(BUILD) 5_hold_first $(BUILD)/eco_drive_again > $(BUILD)/eco_drive_again/fill_extract.log \
+		2>&1 || { tail -n 3 $(BUILD)/eco_drive_again/fill_extract.log; echo "eco_drive: FAIL, no extraction"; exit 1; }
+	@echo "eco_drive: again on the hold stage's database, log in $(LOGS)/5_drive_again.log"
+	FROM_DB=$(BUILD)/5_hold_first.odb TO_DB=$@ SPEF_DIR=$(BUILD)/eco_drive_again/signoff/parasitics \
+		$(OPENROAD) -log $(LOGS)/5_drive_again.log flow/lanes8/drive_again.tcl > $(LOGS)/5_drive_again.out 2>&1 || { \
+		grep -E "^Error|ERROR" $(LOGS)/5_drive_again.out; exit 1; }
+	@grep -E "^eco_drive:" $(LOGS)/5_drive_again.log
+endif
 
 $(BUILD)/6_final.gds: $(BUILD)/5_hold.odb $(BUILD)/finish.key
 	@mkdir -p $(LOGS)
@@ -221,11 +236,21 @@ CHECK_DIR := $(BUILD)/checks
 endif
 LAYOUT := $(CHECK_DIR)/layout
 
-# Insertion delay and skew of core_clk at the slow corner
+# Insertion delay and skew of core_clk at the slow corner. The eight-lane part also reads the clock-pin slew at the
+# typical and fast corners, and fails a clock pin over 150 ps at the slow corner, as the plan bounds it.
+CLOCK_SLEW_LIMIT := $(if $(filter lanes8,$(PART)),SLEW_LIMIT=0.150,)
 check-clock-tree: $(FINAL_GDS)
 	@mkdir -p $(LAYOUT)
-	$(OPENROAD) -log $(LAYOUT)/clock_tree_check.log scripts/clock_tree_check.tcl > /dev/null
-	@grep -E "^clock_tree_check|^branch|^(all|free|array|metric|replay|regs|capture) " $(LAYOUT)/clock_tree_check.log
+	$(CLOCK_SLEW_LIMIT) $(OPENROAD) -log $(LAYOUT)/clock_tree_check.log scripts/clock_tree_check.tcl > /dev/null; \
+		status=$$?; grep -E "^clock_tree_check|^branch|^(all|free|array|metric|replay|regs|capture) " \
+		$(LAYOUT)/clock_tree_check.log; exit $$status
+ifeq ($(PART),lanes8)
+	@for corner in typ fast; do \
+		CORNER=$$corner $(OPENROAD) -log $(LAYOUT)/clock_tree_check_$$corner.log scripts/clock_tree_check.tcl \
+			> /dev/null || exit 1; \
+		grep -E "^clock_tree_check: .* corner, worst" $(LAYOUT)/clock_tree_check_$$corner.log; \
+	done
+endif
 
 # The check must reject a tree with one SRAM clocked late. An ECO has no tree stage of its own, so the fault goes
 # into the base flow's tree.
@@ -239,6 +264,19 @@ check-clock-tree-fault: $(BASE_BUILD)/4_cts.odb
 		echo "check-clock-tree-fault: FAIL, the check passed a late SRAM clock"; exit 1; fi
 	@grep -E "^clock_tree_check: (FAIL|[0-9]+ sinks)" $(LAYOUT)/clock_tree_check_fault.log
 	@echo "check-clock-tree-fault: PASS, the check caught the late SRAM clock in $<"
+ifeq ($(PART),lanes8)
+	@echo "check-clock-tree-fault: a clock leaf taken down to buf_1 in a copy of $<"
+	BUILD=$(BASE_BUILD) FAULT_DB=$(LAYOUT)/clock_slew_fault.odb $(OPENROAD) -log $(LAYOUT)/clock_slew_fault.log \
+		tests/clock_slew_fault.tcl > /dev/null
+	@grep -E "^clock_slew_fault:" $(LAYOUT)/clock_slew_fault.log
+	@if SLEW_LIMIT=0.150 LAYOUT_DB=$(LAYOUT)/clock_slew_fault.odb $(OPENROAD) \
+		-log $(LAYOUT)/clock_tree_check_slew_fault.log scripts/clock_tree_check.tcl > /dev/null; then \
+		echo "check-clock-tree-fault: FAIL, the check passed a slow clock leaf"; exit 1; fi
+	@grep -E "^clock_tree_check: FAIL" $(LAYOUT)/clock_tree_check_slew_fault.log
+	@grep -qE "^clock_tree_check: FAIL, [0-9]+ clock pins over" $(LAYOUT)/clock_tree_check_slew_fault.log || { \
+		echo "check-clock-tree-fault: FAIL, the check failed the slow leaf for another reason"; exit 1; }
+	@echo "check-clock-tree-fault: PASS, the check caught the slow clock leaf in $<"
+endif
 
 # Hold buffers against the cell area
 check-hold-share: $(FINAL_GDS)

@@ -1,10 +1,21 @@
-# Core clock insertion and skew
+# Core clock insertion and skew, and the slew at the clock pins. CORNER names the corner (slow unless set); where
+# SLEW_LIMIT is set, in ns, a clock pin over it fails the check.
 source flow/setup.tcl
-source flow/libraries.tcl
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef [concat $pad_lefs $sram_lefs] {
+    read_lef $lef
+}
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
+}
 
 set layout [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$build_dir/6_final.odb"}]
 set insertion_limit 3.5
 set skew_limit 0.6
+set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : ""}]
 
 read_db $layout
 set ::clock_tree_built 1
@@ -84,8 +95,9 @@ foreach pin [sta::all_registers -clock_pins] {
     dict lappend times $branch $time
     dict lappend times all $time
     lappend ranked [list $time [get_full_name $pin]]
-    lappend slews [get_property $pin slew_max]
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
 }
+set slews [lsort -real -index 0 $slews]
 
 # Report each branch and judge the tree as a whole
 if {![dict exists $times all] || [llength [dict get $times all]] < 100} {
@@ -104,10 +116,28 @@ foreach entry [concat [lrange $ranked 0 4] [lrange $ranked end-4 end]] {
 }
 set insertion [tcl::mathfunc::max {*}$all]
 set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
+lassign [lindex $slews end] worst_slew worst_pin
 puts [format "clock_tree_check: %d sinks, insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), clock pin slew up to %.3f ns" \
-    [llength $all] $insertion $insertion_limit $skew $skew_limit [tcl::mathfunc::max {*}$slews]]
+    [llength $all] $insertion $insertion_limit $skew $skew_limit $worst_slew]
+puts [format "clock_tree_check: %s corner, worst clock-pin slew %.4f ns at %s%s" $corner $worst_slew $worst_pin \
+    [expr {$slew_limit eq "" ? "" : [format " (limit %.3f)" $slew_limit]}]]
+set failed 0
 if {$insertion > $insertion_limit || $skew > $skew_limit} {
-    puts "clock_tree_check: FAIL"
+    puts "clock_tree_check: FAIL, insertion or skew over its limit"
+    set failed 1
+}
+if {$slew_limit ne "" && $worst_slew > $slew_limit} {
+    set over 0
+    foreach entry $slews {
+        if {[lindex $entry 0] > $slew_limit} {
+            incr over
+        }
+    }
+    puts [format "clock_tree_check: FAIL, %d clock pins over %.3f ns at the %s corner, worst %.4f ns at %s" $over \
+        $slew_limit $corner $worst_slew $worst_pin]
+    set failed 1
+}
+if {$failed} {
     exit 1
 }
 puts "clock_tree_check: PASS"
