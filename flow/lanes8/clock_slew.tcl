@@ -1,10 +1,8 @@
-# Clock-pin slew of the eight-lane part at the slow corner. The plan bounds the slew at every clock pin to 150 ps at
-# the slow corner. On the larger die the leaf sizing leaves some leaves at buf_2 and buf_4 under six to eight sinks,
-# and the tree builder's wire repeaters to the packet SRAMs are buf_4 cells under two SRAM clock pins; both came out
-# at 0.15 to 0.21 ns on the placement estimate in the part's first pass. Each buffer or inverter that drives a clock
-# pin whose slew exceeds the target on the estimate is taken one size up, and the estimate read again, until none does.
-# Balancing delay cells keep their size. The target sits below 150 ps since routing and the grounded fill add to the
-# estimate.
+# Clock-pin slew at the slow corner
+
+# Take each buffer or inverter one size up while a clock pin that it drives is over the target on the placement
+# estimate. Delay cells keep their size. The target stays below the 150 ps limit, since routing and fill add to it.
+
 source flow/setup.tcl
 
 read_lef $tech_lef

@@ -1,10 +1,9 @@
-# The TAP's reset tree of the eight-lane part. The chip reset clears the TAP through the reset gate (rst_n with the
-# TAP's own reset) and a tree to the u_rst_tap synchronizer and the TAP's flops, which the constraints bound from the
-# mean core clock arrival. The repairs of placement built that tree as a chain of fanout buffers, four to five
-# levels deep, and in the part's first pass the gate and tree took 0.73 ns of the 1.15 ns that the bound leaves after
-# the pad and the wire from the south edge. Here the chain is taken out and the tree built again as two levels: the
-# gate and its inverter, copied beside the gate so that no pin drives more than the fanout limit of 8, drives one buf_8 for each group of at
-# most eight sinks, the groups cut by position.
+# TAP reset tree
+
+# The placement repairs build this tree as a chain of fanout buffers four or five deep, too slow for the reset bound
+# into the TAP. Rebuild it as two levels: the reset gate and its inverter, copied so that no pin drives more than
+# eight loads, and one buf_8 for each group of up to eight sinks, the groups cut by position.
+
 source flow/setup.tcl
 
 read_lef $tech_lef

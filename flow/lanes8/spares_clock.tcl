@@ -1,10 +1,9 @@
-# Clock leaves of the eight-lane part's spare flops. The spare placement of release 1.1 takes any buffer-driven clock
-# net of flops alone as a leaf with room up to eight sinks, so in the part's first pass it hung spare flops on the
-# tree's balancing delay cells (buf_1 under one flop), one of which then drove 129 fF at 0.81 ns of slew and made a
-# scan hop miss hold. Here each spare flop and spare clock gate takes its clock from a leaf buffer of the tree proper
-# (a tree buffer or a spare cluster's own leaf whose net holds only register clock pins), never from a delay cell, a
-# gate, a repeater or a buffer inside the tree, and a leaf's room is judged by its load (at most 80 fF, near what a
-# buf_8 leaf drives at the slew target) and the slew at its pins at the slow corner on the placement estimate. The spare cells stay out of the scan chains.
+# Clock leaves of the spare registers
+
+# The spare placement takes any buffer-driven net of register clock pins as a leaf with room for eight sinks, so it
+# can hang spares on the tree's delay cells. Move each spare to a leaf of the tree proper whose slew and load at the
+# slow corner allow it, or give its cluster a leaf of its own.
+
 source flow/setup.tcl
 
 read_lef $tech_lef
