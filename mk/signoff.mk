@@ -1,4 +1,4 @@
-# Full sign-off of releases 1.0 to 1.3, then the project's own checks on the layout of release 1.3
+# Full sign-off of releases 1.0 to 1.3 and of the eight-lane part, with the project's own checks on each
 
 OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault idle-power-view-fault check-fill-density \
 	check-fill-density-fault \
@@ -24,15 +24,30 @@ OWN_CHECKS_MASKS := check-mask-diff check-mask-diff-fault
 ECO3_SIGNOFF_ARGS ?= --record
 EARLIER_JOBS ?= 4
 
-.PHONY: signoff own-checks own-checks-eco1 own-checks-eco2 own-checks-eco3 views-eco1 views-eco2 views-eco3
+SIX_THREADS ?= 8
+LANES8_THREADS ?= 7
 
-# Run the recipe in bash for PIPESTATUS, which the default shell lacks
+.PHONY: signoff signoff-six own-checks own-checks-eco1 own-checks-eco2 own-checks-eco3 views-eco1 views-eco2 views-eco3
+
+# Run the recipes in bash for PIPESTATUS, which the default shell lacks
 signoff: private SHELL := /bin/bash
+signoff-six: private SHELL := /bin/bash
+
+# Rebuild and judge both parts side by side, the threads split over the cores: the six-lane releases in one half and
+# the eight-lane part in the other
+signoff:
+	@mkdir -p build/own
+	$(MAKE) --no-print-directory signoff-lanes8 THREADS=$(LANES8_THREADS) > build/own/signoff_lanes8_half.log 2>&1 & \
+		lanes8_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-six THREADS=$(SIX_THREADS); six=$$?; \
+	wait $$lanes8_pid; lanes8=$$?; tail -n 40 build/own/signoff_lanes8_half.log; \
+	echo "signoff: six-lane releases $$six, eight-lane part $$lanes8 (0 is a pass)"; \
+	[ $$six -eq 0 ] && [ $$lanes8 -eq 0 ]
 
 # Judge each release while the next is built: release 1.0 while eco1 is built, release 1.1 while eco2 is built,
 # release 1.2 while eco3 is built. Then judge release 1.3 beside its own checks and the mask comparison, and build
 # its hand-off views from the extraction that its sign-off timed before the checks that read them.
-signoff: $(BUILD)/6_final.gds
+signoff-six: $(BUILD)/6_final.gds
 	@mkdir -p build/own
 	signoff run signoff/pdet.toml -D build=$(BUILD) -j $(EARLIER_JOBS) $(SIGNOFF_ARGS) > build/own/signoff.log 2>&1 & \
 		base_pid=$$!; \
