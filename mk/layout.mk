@@ -142,11 +142,9 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 	done; cp $(BUILD)/$$from.odb $@
 else
 
-# The eight-lane part runs each round as a stage of its own, in the modes of ECO_MODES, with a second func round
-# last. In its first pass the bist round stopped on the global routes of the TAP's reset tree (RSZ-0074) when the
-# repair tried to rebuffer that tree for the reset bound into the TAP; the tree is now built to meet that bound
-# (flow/lanes8/reset_tree.tcl), so the repair leaves it alone.
-$(call stage_key,eco_round,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FILL_EXTRACT) $(SDC),)
+# The eight-lane part runs each round as a stage of its own, func, capture, bist, shift, tap and func again, through
+# flow/lanes8/eco.tcl, which keeps the repairs off the global routes that the round does not hold (RSZ-0074)
+$(call stage_key,eco_round,flow/setup.tcl flow/corners.tcl flow/lanes8/eco.tcl flow/eco.tcl $(FILL_EXTRACT) $(SDC),)
 
 define eco_round
 $(BUILD)/5_eco_$(1).odb: $(BUILD)/$(2).odb $(BUILD)/eco_round.key
@@ -156,7 +154,7 @@ $(BUILD)/5_eco_$(1).odb: $(BUILD)/$(2).odb $(BUILD)/eco_round.key
 		tail -n 3 $(BUILD)/eco_$(1)/fill_extract.log; echo "eco: FAIL, no extraction of $(2).odb"; exit 1; }
 	@echo "eco: repair in $(3) mode, log in $(LOGS)/5_eco_$(1).log"
 	MODE=$(3) FROM_DB=$(BUILD)/$(2).odb TO_DB=$$@ SPEF_DIR=$(BUILD)/eco_$(1)/signoff/parasitics \
-		$(OPENROAD) -log $(LOGS)/5_eco_$(1).log flow/eco.tcl > $(LOGS)/5_eco_$(1).out 2>&1 || { \
+		$(OPENROAD) -log $(LOGS)/5_eco_$(1).log flow/lanes8/eco.tcl > $(LOGS)/5_eco_$(1).out 2>&1 || { \
 		grep -E "^Error|ERROR" $(LOGS)/5_eco_$(1).out; exit 1; }
 	@grep -E "^eco:" $(LOGS)/5_eco_$(1).log
 endef
