@@ -13,8 +13,8 @@ Coordinates are in um from the die origin, which is the south-west corner of the
 the top metal), with x to the east and y to the north.
 
 The eight-lane part, ``pdet_lanes8`` (part number 0x5048), has the same pads in the same order on a larger die of
-2268 um by 2268 um. Its pins, board interfaces and clocks are as described here, and its die, pad positions and the
-state of its layout are given under Eight-lane part.
+2268 um by 2268 um. Its pins, board interfaces and clocks are as described here, and its die, its pad positions
+and what you must do differently are given under Eight-lane part.
 
 Pad map
 -------
@@ -446,11 +446,11 @@ Eight-lane part
 ---------------
 
 The eight-lane part is a die of 2268 um by 2268 um. Its core of 1512 um by 1512 um lies from (377.76, 378.00) to
-(1889.76, 1890.00), and :doc:`spec` (Eight-lane part) derives both. The pads keep the numbers, sides, nets, cells,
-functions, scan roles and drives of the pad map above, but the die is wider than the pad row needs, so the pads are
-spread evenly along each side at a slot pitch of 81.40 um. Their centres fall on whole microns, 81 um or 82 um apart,
-and the ``core_clk`` and TAP groups are centred on the clock trunk at x = 1393. Every bond pad centre is 105 um from
-its die edge, as on the six-lane die.
+(1889.76, 1890.00), as run 17 laid it out, and :doc:`spec` (Eight-lane part) derives both. The pads keep the numbers,
+sides, nets, cells, functions, scan roles and drives of the pad map above, but the die is wider than the pad row
+needs, so the pads are spread evenly along each side at a slot pitch of 81.40 um. Their centres fall on whole microns,
+81 um or 82 um apart, and the ``core_clk`` and TAP groups are centred on the clock trunk at x = 1393. Every bond pad
+centre is 105 um from its die edge, as on the six-lane die.
 
 The table below was written from the floorplan database of the first pass of ``pdet_lanes8`` (run 17) with the
 command
@@ -460,9 +460,16 @@ command
    PAD_MAP_DB=build/pdet_lanes8/2_floorplan.odb PAD_MAP_CSV=/tmp/pad_map_lanes8.csv \
        openroad -no_init -threads 2 -exit scripts/pad_map.tcl
 
-and copied from the file that it writes. The same command on the placed database and the clock-tree database of
-run 17 gives the same rows. The part's final layout does not exist yet, and ``make check-pad-map`` compares only the
-six-lane table above, so no check holds this table to a layout.
+and copied from the file that it writes. The same command on the placed, clock-tree and final databases of run 17
+gives the same rows.
+
+``make check-pad-map PART=lanes8 LANES=8 BUILD=build/pdet_lanes8`` holds this table to the part's layout. It runs the
+same script on ``build/pdet_lanes8/3_place.odb``, or on the database that you name with ``PAD_MAP_DB``, and compares
+the pad number, side, net, cell and bond pad centre (x and y, to 0.001 um) of every pad with the table titled
+Eight-lane pad map. It fails on any difference, on a pad that only one of the two lists, on a table that it cannot
+read and on a missing database. ``make check-pad-map-fault`` with the same settings must see it fail on swapped
+``adc_clk`` and ``core_clk`` pads, on an unreadable row and on a missing database. CI runs both targets on the
+part's placed database.
 
 .. csv-table:: Eight-lane pad map
    :header: "Pad", "Side", "Net", "Cell", "x (um)", "y (um)"
@@ -533,11 +540,63 @@ six-lane table above, so no check holds this table to a layout.
    63, north, ``spi_cs_n``, sg13g2_IOPadIn, 442, 2163
    64, north, ``spi_sclk``, sg13g2_IOPadIn, 361, 2163
 
-The supply pads have the numbers given under Supplies and power. The part differs from release 1.3 of the six-lane
-part at the pins only in its identification and in its fourth hypothesis: ``ID`` reads 0x5048, ``CONFIG`` 0x0008 and
-IDCODE 0x15048001, and field 3 of every coefficient word is used (:doc:`interface`). Load all four fields, because
-the fourth hypothesis is searched in every sweep.
+The supply pads have the numbers given under Supplies and power. Bond every one of them, as on the six-lane part.
 
-The part has not yet been routed or judged by the sign-off, so its power, IR drop, timing at the pins and hand-off
-views do not exist yet, and the figures above for the six-lane part do not carry over. ``make views-lanes8`` will
-build its views into ``build/pdet_lanes8/views/`` once the layout is finished.
+Differences from the six-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the pins the part differs from release 1.3 of the six-lane part only in its identification and in its fourth
+hypothesis (:doc:`interface`). The table lists what changes for you.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Item
+     - Six-lane part 0x5044 (run 13)
+     - Eight-lane part 0x5048 (run 17)
+   * - Die
+     - 2241 um square
+     - 2268 um square
+   * - Bond pad centres
+     - Pad map
+     - Eight-lane pad map
+   * - ``ID``, ``CONFIG``
+     - 0x5044, 0x0006
+     - 0x5048, 0x0008
+   * - IDCODE
+     - 0x15044001 to 0x45044001 (releases 1.0 to 1.3)
+     - 0x15048001 (version 1)
+   * - Hypotheses per branch and sample
+     - three, from fields 0 to 2 of each coefficient word
+     - four, from fields 0 to 3
+   * - Hypothesis in ``DET_INFO`` [3:2]
+     - 0 to 2
+     - 0 to 3
+   * - Coefficient word lost at the start of a march
+     - in versions 1 to 3
+     - in no version
+
+Place the die from the Eight-lane pad map or from the part's own abstract, not from the six-lane pad map, because
+the die is larger and every bond pad has moved. Software that serves both parts can tell them apart by ``ID`` or
+``CONFIG``. On part 0x5048, load all four fields of every coefficient word, because the fourth hypothesis is
+searched in every sweep. Read the part as well as the version from IDCODE, because version 1 of part 0x5048 has the
+logic of version 4 of part 0x5044. The two rules under Coefficients around a march apply only to versions 1 to 3 of
+part 0x5044.
+
+The SPI, interrupt and reset budgets count from the mean ``core_clk`` arrival at the registers, as on the six-lane
+part. The part has a clock tree of its own, so the arrival times under Host interface and reset, which are run 13's,
+do not apply to it. Its hand-off views have the same file names and top cell (``pdet_chip``) as those of the
+six-lane part, so keep the two sets in separate folders.
+
+Power, timing and views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 17, the part's first pass, routed the part and judged it (``runs/lanes8_first_pass.rst``). Its sign-off ended
+``SIGNOFF OPEN``, open on hold in shift mode and on the tool's bond-pad routing row, so the part is not signed off.
+Its power at full load and in idle, static IR drop, timing at the pins and hand-off views will come from its release
+run, ``make signoff-lanes8`` from a clean checkout, and the figures above for the six-lane part do not carry over.
+``make views-lanes8`` writes the views into ``build/pdet_lanes8/views`` with the commands and file names of Hand-off
+views. It reads the part's final layout and the SPEF that its sign-off left in ``build/signoff/pdet_lanes8``, so run
+it after the sign-off, or let ``make signoff-lanes8`` build them. Run 17 wrote a set from a layout that misses hold,
+so hand off only the views of the release run.

@@ -6,6 +6,10 @@ modes. In scan mode, eight scan chains load and unload every ``core_clk`` and ``
 output pads. In BIST mode, one March C- controller tests all seven SRAMs and reports a pass bit for each of them.
 No pin other than the TAP selects a test mode, so a board that holds TCK still never leaves functional mode.
 
+The chip comes as two parts, the six-lane part 0x5044 (releases 1.0 to 1.3) and the eight-lane part 0x5048
+(``pdet_lanes8``). Both are tested with the same pads, instructions and sequences. They differ in the lengths of the
+chains and in the IDCODE, and their bond pads sit at different positions (:doc:`integration`).
+
 This guide gives the tester sequences for both modes and the simulations that check them on the netlist. The
 instruction codes and data registers are listed in :doc:`interface` under Test access port, and the chain structure
 in :doc:`spec` under Scan chains.
@@ -36,15 +40,40 @@ strobe it between then and the next rising edge. Every sequence below starts and
      - 1, 0, 0, then n - 1 zeros and a 1 while shifting, then 1, 0
      - TDO returns the captured register, bit 0 first.
 
-A read of IDCODE (instruction 0001, 32 bits) is a quick check of the TAP connection, and its bits 31 to 28 tell you
-which release you test. Release 1.0 reads 0x15044001, release 1.1 reads 0x25044001, release 1.2 reads 0x35044001 and
-release 1.3 reads 0x45044001. The other 28 bits are the same in every release.
+A read of IDCODE (instruction 0001, 32 bits) is a quick check of the TAP connection. Bits 27 to 12 give the part
+and bits 31 to 28 its version, and bits 11 to 0 are the same on every chip (:doc:`interface`, Test access port).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Part
+     - Release
+     - IDCODE
+   * - 0x5044, six lanes
+     - 1.0
+     - 0x15044001
+   * - 0x5044, six lanes
+     - 1.1
+     - 0x25044001
+   * - 0x5044, six lanes
+     - 1.2
+     - 0x35044001
+   * - 0x5044, six lanes
+     - 1.3
+     - 0x45044001
+   * - 0x5048, eight lanes
+     - ``pdet_lanes8``, version 1
+     - 0x15048001
+
+Version 1 of part 0x5048 has the logic of release 1.3, so read the part as well as the version before you choose a
+test program.
 
 Pads in test mode
 -----------------
 
-While the instruction register holds SCAN, the pads below change their function. The other pads keep their
-functional role. ``out_data[15:8]``, ``out_clk`` and ``out_valid`` are held low.
+While the instruction register holds SCAN, the pads below change their function. They are the same pads on both
+parts. The other pads keep their functional role. ``out_data[15:8]``, ``out_clk`` and ``out_valid`` are held low.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +138,8 @@ closed to, measured from the rising ``core_clk`` edge at the pad.
 
 A bit applied before rising edge 1 reaches the end of a chain of L flops on edge L, so the strobe after edge L shows
 it on ``scan_out``. The lockup latches add no cycle. Because the chains are unloaded while the next pattern is
-loaded, a pattern takes 567 shift cycles (22.7 us) with the chains below.
+loaded, a pattern takes as many shift cycles as the longest chain below, 567 cycles (22.7 us) on the six-lane part
+and 621 cycles (24.8 us) on the eight-lane part.
 
 Capture works as follows:
 
@@ -133,10 +163,11 @@ can clock them with a short pulse, so apply a chip reset before functional use.
 Chains
 ~~~~~~
 
-The chains of run 13, the release run, as the flow reports them in ``build/pdet/reports/scan_chains.txt``, are
-listed below. The first flop is the one next to the scan-in pad. To list every flop of a chain in order, follow the
-``SCD`` pins back from the scan-out buffer ``u_core.u_scan_out_k`` to the pad. The report of the run you test is the
-reference, because a new placement reorders the chains.
+On the six-lane part, the chains of run 13, the release run of release 1.0, as the flow reports them in
+``build/pdet/reports/scan_chains.txt``, are listed below. The later releases are changes to the layout of release 1.0
+and keep its chains. The first flop is the one next to the scan-in pad. To list every flop of a chain in order, follow
+the ``SCD`` pins back from the scan-out buffer ``u_core.u_scan_out_k`` to the pad. The report of the run you test is
+the reference, because a new placement reorders the chains.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +239,60 @@ reference, because a new placement reorders the chains.
 
 Instance names are under ``u_core`` and end in ``_reg`` in the netlist.
 
+The eight-lane part has 4,963 scan flops in eight chains on the same pads, with six lockup latches. The table gives
+them as run 17, the part's first pass, reported them in ``build/pdet_lanes8/reports/scan_chains.txt``. The part's
+closure pass keeps run 17's placement and scan stitching, so its chains are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 9 38 38
+
+   * - Chain
+     - Flops
+     - Lockups
+     - First flop
+     - Last flop
+   * - 0
+     - 621
+     - 2
+     - ``u_capture.word_ib[2]``
+     - ``u_capture.smp_valid``
+   * - 1
+     - 621
+     - 2
+     - ``u_capture.stream_stop``
+     - ``u_array.u_hist_a.dout_reg[31]``
+   * - 2
+     - 621
+     - 0
+     - ``u_array.u_hist_a.dout_reg[27]``
+     - ``u_array.column[2].u_lane_a.product_ii[15]``
+   * - 3
+     - 620
+     - 0
+     - ``u_array.column[2].u_lane_a.product_qq[13]``
+     - ``u_array.column[0].u_lane_b.product_ii[10]``
+   * - 4
+     - 620
+     - 0
+     - ``u_array.column[0].u_lane_b.product_ii[11]``
+     - ``u_array.column[2].u_lane_b.product_iq[3]``
+   * - 5
+     - 620
+     - 1
+     - ``u_array.column[2].u_lane_b.product_qi[2]``
+     - ``u_diversity.shift_combine[3]``
+   * - 6
+     - 620
+     - 0
+     - ``u_diversity.entry_a_shift_select[2]``
+     - ``u_diversity.weak_ratio[33]``
+   * - 7
+     - 620
+     - 1
+     - ``u_diversity.weak_ratio[28]``
+     - ``u_replay.u_pkt_a0.dout_reg[0]``
+
 Spare cells
 -----------
 
@@ -251,15 +336,30 @@ Release 1.3). From then on they drive the coefficient write gate of the correlat
 through the chains like any other logic cell, so they leave the list. The tie-low cell ``spare_c38_tielo_3``, whose
 only load was the inverter, drives nothing from then on.
 
-The revision code has eight tie cells, one tie-high and one tie-low for each of the four version bits. The IDCODE
-read tests the four that drive a version bit. The other cell of each pair drives nothing until a later revision
-moves the bit onto it.
+The revision code has eight tie cells on both parts, one tie-high and one tie-low for each of the four version bits.
+The IDCODE read tests the four that drive a version bit. The other cell of each pair drives nothing until a later
+revision moves the bit onto it.
+
+On the eight-lane part the spare clusters are placed by the part's own flow after the clock tree, with the cell mix,
+names and cover rule of release 1.1 (:doc:`spec`, Eight-lane part). Run 17 placed 1,207 spare cells in 93 clusters.
+The chains are stitched at placement, before the spares exist, so the spare flops are again outside the chains, with
+``SCE`` and ``SCD`` tied low as on the six-lane part. The spare clock gates have ``GATE`` tied low and ``SCE`` on a
+nearby ``scan_en`` net or on a tie-low. The spare flops and clock gates take their clock only from leaves of the tree
+proper, not from a delay cell, a clock gate or an inner buffer. Where no leaf of the tree proper near a cluster has
+room by slew and load at the slow corner, the cluster gets a leaf of its own, ``spare_cNN_leaf`` (``sg13g2_buf_8``),
+besides the ``spare_cNN_clock`` leaves (``sg13g2_buf_16``) that the spare placement adds. Count both kinds of leaf as
+untested, and also any clock buffer that the drive stage put beside a spare flop (named ``clk_drive_`` and a number).
+The report ``build/pdet_lanes8/reports/spares.txt`` is written before the ``spare_cNN_leaf`` buffers are added, so its
+``sg13g2_buf_8`` line counts only the spare buffers, and ``build/pdet_lanes8/logs/4_3_clock.log`` names each of these
+leaves. The coefficient fix of release 1.3 is synthesized logic on this part, so none of its spares is in use, and the
+gates that the change of release 1.1 left without load do not exist on it.
 
 Memory BIST
 -----------
 
 The march runs on ``core_clk`` at 115.2 MHz and needs no ADC clock, so you can hold ``adc_clk`` low throughout. BIST
-mode holds the receiver in reset and opens the array, metric and replay clock gates for the whole run.
+mode holds the receiver in reset and opens the array, metric and replay clock gates for the whole run. Both parts
+have the same seven SRAMs, march and status register, so the steps and results below hold for either.
 
 #. Reset the chip as above, with ``core_clk`` running.
 #. Load instruction 0011 (BIST_CTRL). BIST mode starts on Update-IR.
@@ -405,6 +505,17 @@ The test patches of the later releases change the expected code again, to 0x3504
 0x45044001 (``eco/eco3/test.patch``), and ``make eco2-src`` and ``make eco3-src`` apply them on top of the earlier
 patches.
 
+On the eight-lane part, ``make signoff-lanes8`` runs the three simulations and their fault cases (``sims`` and
+``sims-fault``) on ``build/pdet_lanes8/6_final.v``, together with the part's other own checks, and ``make
+own-checks-lanes8`` runs the own checks alone on a part that is already built. Both pass the part's settings
+(``PART=lanes8 LANES=8 BUILD=build/pdet_lanes8``) to ``scripts/own_checks.sh``. The scan shift then takes the
+chain lengths from ``build/pdet_lanes8/reports/scan_chains.txt``, the testbenches come from the part's sources in
+``build/pdet_lanes8/src/tests/sims``, and the RTL run of the four-state check reads the part's RTL. ``make
+lanes8-src`` writes those sources with ``part/lanes8/apply.sh``, which applies the part's test patch
+(``part/lanes8/test.patch``) after the three of the six-lane releases. That patch makes the scan shift and BIST runs
+require IDCODE 0x15048001 and the four-state run require ``ID`` 0x5048 and ``CONFIG`` 0x0008. The logs are written
+to ``build/pdet_lanes8/checks/own`` and ``build/pdet_lanes8/checks/sims``.
+
 The standard cells are simulated with models that Yosys writes from the kit's Liberty. The kit's Verilog models
 change a flop's output in the same time step as its clock edge, so in a run without delays a bit that crosses from
 the free branch to a gated branch, which is one or two gates later, depends on the simulator's event order. The
@@ -476,8 +587,36 @@ the other results equal.
 The same runs passed, and failed on the damaged copies, on the final netlists of runs 9 and 10. The scan shift and
 the BIST run with its planted fault are the two acceptance simulations of the release.
 
+Run 17, the first pass of the eight-lane part, ran the simulations on the part's final netlist with ``make
+signoff-lanes8``. Its run record (``runs/lanes8_first_pass.rst``) gives the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Run
+     - Result, run 17
+     - Status
+   * - scan shift
+     - chains of 621, 621, 621, 620, 620, 620, 620 and 620 flops, each shifted end to end, IDCODE 0x15048001
+     - pass
+   * - BIST
+     - IDCODE 0x15048001, every pass bit at 1
+     - pass
+   * - BIST, planted fault
+     - the planted fault in ``u_hist_b`` found
+     - pass
+   * - four-state reset, RTL and netlist
+     - no unknown output
+     - pass
+   * - each simulation on its damaged netlist
+     - failed for the expected reason
+     - fails as expected
+
 The simulations have no delays, so they check connectivity and sequence, not timing. Shift and capture timing is
-closed in the shift and capture modes of the sign-off run. Capture cycles and ATPG patterns are not simulated, and
+closed in the shift and capture modes of the sign-off run. On the eight-lane part, run 17's sign-off missed hold in
+shift mode by 0.242 ns at the slow corner, on the hop from ``u_hist_a.dout_reg[46]`` into ``dout_reg[45]``, which
+these simulations cannot show. Capture cycles and ATPG patterns are not simulated, and
 the project does not generate patterns. Both the RTL and the Liberty models treat an unknown reset input as inactive,
 so neither run would flag a reset pin that is itself unknown. The benches therefore drive ``rst_n`` to a known level
 1 ns after the start.
