@@ -8,4 +8,16 @@ proc ::design_is_routed {args} {
     return 0
 }
 
+# The reset budgets take the register nearest the mean clock arrival as it times when the constraints are read, and
+# the round reads them before the extraction, which put the reset bound into the TAP 0.1 ns too tight. Read them
+# again once both corners' parasitics are in, as the sign-off does.
+rename read_spef ::lanes8_read_spef
+proc read_spef {args} {
+    ::lanes8_read_spef {*}$args
+    if {[lsearch -exact $args fast] >= 0} {
+        read_sdc constraints/$::env(MODE).sdc
+        set_propagated_clock [all_clocks]
+    }
+}
+
 source flow/eco.tcl
