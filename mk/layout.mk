@@ -184,7 +184,8 @@ $(BUILD)/5_drive.odb: $(BUILD)/5_eco.odb $(BUILD)/drive.key
 	@grep -E "^eco_drive:" $(LOGS)/5_drive.log
 
 # Delay the SRAM inputs that the drive buffers left short of hold, and split loads over the limit in test modes
-$(BUILD)/5_hold.odb: $(BUILD)/5_drive.odb $(BUILD)/hold.key $(if $(filter lanes8,$(PART)),$(BUILD)/drive_again.key,)
+HOLD_DB := $(BUILD)/$(if $(filter lanes8,$(PART)),5_hold_driven,5_hold).odb
+$(HOLD_DB): $(BUILD)/5_drive.odb $(BUILD)/hold.key $(if $(filter lanes8,$(PART)),$(BUILD)/drive_again.key,)
 	@mkdir -p $(LOGS) $(BUILD)/eco_hold
 	@echo "eco_hold: extracting 5_drive.odb with its fill, log in $(BUILD)/eco_hold/fill_extract.log"
 	@bash scripts/fill_extract.sh $(BUILD) 5_drive $(BUILD)/eco_hold > $(BUILD)/eco_hold/fill_extract.log 2>&1 || { \
@@ -193,7 +194,7 @@ $(BUILD)/5_hold.odb: $(BUILD)/5_drive.odb $(BUILD)/hold.key $(if $(filter lanes8
 	SPEF_DIR=$(BUILD)/eco_hold/signoff/parasitics $(OPENROAD) -log $(LOGS)/5_hold.log flow/eco_hold.tcl > /dev/null
 	@grep -E "^eco_hold:" $(LOGS)/5_hold.log
 ifeq ($(PART),lanes8)
-	@mv $@ $(BUILD)/5_hold_first.odb
+	@mv $(BUILD)/5_hold.odb $(BUILD)/5_hold_first.odb
 	@mkdir -p $(BUILD)/eco_drive_again
 	@echo "eco_drive: extracting 5_hold_first.odb with its fill, log in $(BUILD)/eco_drive_again/fill_extract.log"
 	@bash scripts/fill_extract.sh $(BUILD) 5_hold_first $(BUILD)/eco_drive_again > $(BUILD)/eco_drive_again/fill_extract.log \
@@ -203,6 +204,17 @@ ifeq ($(PART),lanes8)
 		$(OPENROAD) -log $(LOGS)/5_drive_again.log flow/lanes8/drive_again.tcl > $(LOGS)/5_drive_again.out 2>&1 || { \
 		grep -E "^Error|ERROR" $(LOGS)/5_drive_again.out; exit 1; }
 	@grep -E "^eco_drive:" $(LOGS)/5_drive_again.log
+endif
+
+# Join the supply pins of the cells that the eight-lane part's spare clock stage held before their supplies
+ifeq ($(PART),lanes8)
+$(call stage_key,supplies,flow/setup.tcl flow/libraries.tcl flow/lanes8/supplies.tcl,)
+
+$(BUILD)/5_hold.odb: $(HOLD_DB) $(BUILD)/supplies.key
+	@echo "supplies: log in $(LOGS)/5_supplies.log"
+	@FROM_DB=$< TO_DB=$@ $(OPENROAD) -log $(LOGS)/5_supplies.log flow/lanes8/supplies.tcl \
+		> $(LOGS)/5_supplies.out 2>&1 || { grep -E "^Error" $(LOGS)/5_supplies.out; exit 1; }
+	@grep -E "^supplies:" $(LOGS)/5_supplies.log
 endif
 
 $(BUILD)/6_final.gds: $(BUILD)/5_hold.odb $(BUILD)/finish.key
