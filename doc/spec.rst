@@ -1582,8 +1582,9 @@ the LANES = 8 schedule given under Lane schedule, and the decision latency stays
 
 The part is a new layout, not an ECO. ``make lanes8`` builds it in ``build/pdet_lanes8`` with the stage scripts of
 the six-lane part, except for the floorplan, which is ``flow/lanes8/floorplan.tcl`` with ``flow/lanes8/pad_slots.tcl``.
-The figures in this section come from the first pass of ``pdet_lanes8`` (run 17), which had reached the clock tree.
-Its timing and clock figures rest on placement parasitics and are estimates until the part is routed.
+The figures in this section come from the first pass of ``pdet_lanes8`` (run 17) up to the clock tree, and from its
+closure pass (run 18) from there on (see Closure). Timing and clock figures before routing rest on placement
+parasitics and are estimates.
 
 Size
 ~~~~
@@ -1959,3 +1960,63 @@ after the revision ties were held through the tie repair of the floorplan. The p
 The part has 4,963 scan flops (the 65 ``tap_tck`` flops stay out of scan), so by the rule under Scan chains chains 0
 to 2 hold 621 flops and chains 3 to 7 hold 620, and a shift of one pattern takes 621 cycles, 24.8 us at 25 MHz. Run 17
 stitched them with six lockup latches.
+
+Closure
+~~~~~~~
+
+Run 18 kept run 17's placement and tree and ran the part's stages again from the leaf sizing, with four changes of
+the part's own flow (``runs/lanes8_closure.rst``). After the leaf sizing, ``flow/lanes8/clock_slew.tcl`` takes every
+buffer that drives a clock pin over 120 ps at the slow corner one size up, which took 41 buffers up and the worst
+clock-pin slew on the placement estimate from 0.205 ns to 0.118 ns at an unchanged mean arrival of 2.97 ns. After
+the repairs, ``flow/lanes8/reset_tree.tcl`` builds the TAP's reset tree again as two levels, one ``buf_8`` for each
+group of up to eight sinks under the reset gate and its inverter, each copied once, in place of a chain of fanout
+buffers five deep. After the spare placement, ``flow/lanes8/spares_clock.tcl`` moves the spare flops and clock
+gates off the tree's delay cells and slow leaves onto leaves of the tree proper with room by slew (120 ps) and load
+(80 fF), or onto a ``buf_8`` leaf of the cluster's own (``spare_cNN_leaf``, six in run 18). The ECO rounds run in
+func, capture, bist, shift, tap and func mode through ``flow/lanes8/eco.tcl``, which keeps the repairs off the global
+routes that a round does not hold (``RSZ-0074``) and reads the constraints again after the extraction. After the
+hold stage the drive stage runs again on the hold stage's extraction with the fill grounded
+(``flow/lanes8/drive_again.tcl``), and ``flow/lanes8/supplies.tcl`` joins the supplies of held cells.
+
+The figures of the closed layout (run 18, ``make signoff-lanes8``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run 18
+     - Limit
+   * - setup at sign-off, slow corner, func, capture and bist
+     - +0.158 ns
+     - 0
+   * - hold at sign-off, worst mode and corner
+     - +0.050 ns (shift, fast)
+     - 0
+   * - setup and hold with the fill grounded
+     - +0.045 / +0.049 ns
+     - 0
+   * - reset bound into the TAP with the fill grounded
+     - +0.087 ns
+     - 0
+   * - insertion and skew, slow corner
+     - 2.667 / 0.428 ns
+     - 3.5 / 0.6 ns
+   * - clock-pin slew, slow / typical / fast corner
+     - 87.5 / 79.0 / 41.2 ps
+     - 150 ps
+   * - hold buffers
+     - 0.70% of cell area
+     - 8%
+   * - static IR drop at full load
+     - 0.31%
+     - 1.6%
+   * - power at full load, typical corner (estimate)
+     - 52.96 mW
+     - \-
+   * - idle power
+     - 4.5%
+     - 15%
+
+The worst setup path with the fill grounded is the metric unit's squarer (``round_q`` to ``power_q``) in func,
+capture and bist mode.

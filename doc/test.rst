@@ -341,13 +341,15 @@ The IDCODE read tests the four that drive a version bit. The other cell of each 
 revision moves the bit onto it.
 
 On the eight-lane part the spare clusters are placed by the part's own flow after the clock tree, with the cell mix,
-names and cover rule of release 1.1 (:doc:`spec`, Eight-lane part). Run 17 placed 1,207 spare cells in 93 clusters.
+names and cover rule of release 1.1 (:doc:`spec`, Eight-lane part). Run 17 placed 1,207 spare cells in 93 clusters,
+and run 18, its closure, placed the same.
 The chains are stitched at placement, before the spares exist, so the spare flops are again outside the chains, with
 ``SCE`` and ``SCD`` tied low as on the six-lane part. The spare clock gates have ``GATE`` tied low and ``SCE`` on a
 nearby ``scan_en`` net or on a tie-low. The spare flops and clock gates take their clock only from leaves of the tree
 proper, not from a delay cell, a clock gate or an inner buffer. Where no leaf of the tree proper near a cluster has
 room by slew and load at the slow corner, the cluster gets a leaf of its own, ``spare_cNN_leaf`` (``sg13g2_buf_8``),
-besides the ``spare_cNN_clock`` leaves (``sg13g2_buf_16``) that the spare placement adds. Count both kinds of leaf as
+besides the ``spare_cNN_clock`` leaves (``sg13g2_buf_16``) that the spare placement adds. In run 18 six clusters got
+one (c07, c41, c44, c46, c66 and c76). Count both kinds of leaf as
 untested, and also any clock buffer that the drive stage put beside a spare flop (named ``clk_drive_`` and a number).
 The report ``build/pdet_lanes8/reports/spares.txt`` is written before the ``spare_cNN_leaf`` buffers are added, so its
 ``sg13g2_buf_8`` line counts only the spare buffers, and ``build/pdet_lanes8/logs/4_3_clock.log`` names each of these

@@ -201,9 +201,20 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - 0
      - 854,706
      - :doc:`lanes8_first_pass`
+   * - 18
+     - as run 17 (``pdet_lanes8``)
+     - closure of the eight-lane part from run 17's clock tree to a filled, sealed GDS, full sign-off: OPEN on the
+       bond-pad routing row alone
+     - -0.495 at global route, +0.045 routed with the fill grounded, +0.158 signed off
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     - 854,521
+     - :doc:`lanes8_closure`
 
 Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode. The slack
-of runs 8 to 17 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
+of runs 8 to 18 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.
 Runs 11 to 13 give the figure at global route, on the routed extraction before the ECO, and after it.
 
 The placed layout of run 13:
@@ -236,4 +247,10 @@ cluster c38 that it uses in blue (``make change-map``):
 The routed layout of the eight-lane part (run 17) with its fill (``make picture-lanes8``):
 
 .. image:: pdet_lanes8_routed.png
+   :width: 400
+
+The closed layout of the eight-lane part (run 18) with its fill, drawn by the same script (``scripts/layout_picture.py
+build/pdet_lanes8/6_final.def runs/pdet_lanes8_closed.png``):
+
+.. image:: pdet_lanes8_closed.png
    :width: 400

@@ -153,7 +153,8 @@ Own checks
    check-fill-timing: FAIL, recovery -0.137 ns (rst_n into the TAP), hold -0.350 ns (the shift path above),
                       slew of u_hist_b A_BIST_ADDR[2] 0.610 ns (limit 0.595), load of fanout6243 306 fF (limit 300)
 
-Of the 16 own checks, 15 passed and ``check-fill-timing`` failed. The views were written into
+Of the 12 own check targets, 11 passed and ``check-fill-timing`` failed (this record first counted them as 16,
+which was wrong, since the part runs no frozen or mask comparison). The views were written into
 ``build/pdet_lanes8/views`` and read back (``views-check`` and its fault). ``make signoff-lanes8`` took 49 minutes
 on the built layout, with a largest process of 7.6 GB. Each fault target passed, seeing its check fail on a damaged
 input. The fill-timing fault passes trivially here, since

@@ -80,17 +80,17 @@ pdet_lanes8,bench_idle_start_ns,1.06741e+06
 pdet_lanes8,bench_load_end_ns,2.49425e+06
 pdet_lanes8,bench_load_start_ns,1.52605e+06
 pdet_lanes8,bench_search_permille,1000
-pdet_lanes8,cell_area_um2,854706
+pdet_lanes8,cell_area_um2,854521
 pdet_lanes8,core_area_um2,2.28614e+06
 pdet_lanes8,die_area_um2,5.14382e+06
 pdet_lanes8,excepted_endpoints,1145
 pdet_lanes8,exceptions,31
-pdet_lanes8,hold_slack_ns,-0.241838
+pdet_lanes8,hold_slack_ns,0.049821
 pdet_lanes8,max_delays_ns,148.68
 pdet_lanes8,multicycles,14
 pdet_lanes8,period_ns,8.68
-pdet_lanes8,power_mw,52.8132
-pdet_lanes8,setup_slack_ns,0.003619
+pdet_lanes8,power_mw,52.9579
+pdet_lanes8,setup_slack_ns,0.158278
 pdet_lanes8,synth_cells,46439
 pdet_lanes8,timed_endpoints,36471
-pdet_lanes8,wire_length_um,3.0151e+06
+pdet_lanes8,wire_length_um,3.01305e+06
