@@ -233,6 +233,56 @@ threshold (+0.220, +0.223).
 Before and after
 ----------------
 
+Worst slack at sign-off by mode and corner, run 17 then run 18, in ns (the sign-off's ``timing`` reports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - +0.004, +0.158
+     - +1.593, +1.733
+     - +2.319, +2.319
+     - +0.106, +0.140
+     - +0.063, +0.096
+     - +0.044, +0.055
+   * - capture
+     - +0.008, +0.158
+     - +1.596, +1.736
+     - +2.453, +2.473
+     - +0.106, +0.123
+     - +0.063, +0.096
+     - +0.044, +0.055
+   * - bist
+     - +0.004, +0.158
+     - +1.593, +1.733
+     - +2.482, +2.582
+     - +0.106, +0.123
+     - +0.063, +0.096
+     - +0.044, +0.055
+   * - shift
+     - +11.049, +11.196
+     - +14.431, +14.519
+     - +16.153, +16.205
+     - -0.242, +0.140
+     - -0.131, +0.096
+     - -0.066, +0.050
+   * - tap
+     - +23.266, +23.257
+     - +25.460, +25.455
+     - +26.592, +26.588
+     - +0.223, +0.234
+     - +0.123, +0.129
+     - +0.065, +0.068
+
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
