@@ -115,8 +115,10 @@ the estimate again, until none is over. Delay cells keep their size.
    (run 17: mean arrival 2.9647 ns, insertion 3.1422 ns, skew 0.3307 ns, worst clock-pin slew 0.2052 ns)
 
 It took 41 buffers up (32 to ``buf_16``, 8 to ``buf_4``, 1 to ``buf_8``). The stage's own closing line is wrong:
-it names a tree buffer, since a later loop reuses the variable that holds the pin, and gives the slew from before the
-change. The tree stage's timing report above reads the resized tree in a process of its own and is the figure. The drive stage found no flop with a clock edge slower than 0.17 ns (31 in
+it names a tree buffer, since a later loop reuses the variable that holds the pin, and it gives the slew from before
+the change, so the slews that the stage reads in its own process after a resize are stale. Its passes read them the
+same way, so some of the 41 buffers may have been taken a size further than needed. The tree stage's timing report
+above reads the resized tree in a process of its own and is the figure. The drive stage found no flop with a clock edge slower than 0.17 ns (31 in
 run 17). ``make check-clock-tree`` now reports the worst clock-pin slew at the slow, typical and fast corners for the
 part and fails it over 150 ps at the slow corner. Its fault target takes one leaf of eight sinks down to ``buf_1``
 in a copy of the tree stage's database and must see the check fail on the slew.
@@ -354,8 +356,8 @@ What failed or went unchecked
   round's global router holds no routes. Loading the stored guides into the router was tried on run 17's capture
   database: the bist repair then ran, but the next ``repair_design`` stopped on a net whose pin lies outside its stored
   guide (38 such nets), so it is not used.
-* ``flow/lanes8/clock_slew.tcl`` prints a wrong closing line (see above). It is left as it is in this run, since a
-  change would restart the part from its tree stage.
+* ``flow/lanes8/clock_slew.tcl`` reads stale slews after a resize and prints a wrong closing line (see above). It is
+  left as it is in this run, since a change would restart the part from its tree stage.
 * Power figures rest on activity without cell delays at the typical corner and are estimates.
 * Not checked, as before: the kit's stricter antenna deck, floating fill, crosstalk.
 
