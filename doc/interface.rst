@@ -131,7 +131,10 @@ and the register address in bits 6 to 0. One or more 16-bit data words follow, M
 * A read of an unmapped address returns 0, and a write to it or to a read-only register has no effect.
 
 After a chip reset the slave is disarmed: it ignores the bus until it has sampled ``spi_cs_n`` high. A frame that
-was already running when the reset ended is therefore ignored to its end, and the next frame is accepted.
+was already running when the reset ended is therefore ignored to its end, and the next frame is accepted. The slave
+first samples ``spi_cs_n`` on the third rising ``core_clk`` edge after ``rst_n`` rises (the fourth if ``rst_n`` rises
+in the recovery window), so start the first frame at least 35 ns (four core cycles) after ``rst_n`` rises. An earlier
+frame may be ignored to its end.
 
 Register map
 ~~~~~~~~~~~~
@@ -184,12 +187,13 @@ clears the receiver's state but leaves the register file as it is.
        ``PKT_DONE``: a packet ended at its length. [2] ``PKT_STOPPED``: a packet ended by ``CMD.STOP``. [3]
        ``PKT_TRUNC``: a packet ended because the ADC stream stopped or the receiver was reset. [4] ``COEF_DROP``:
        a coefficient write was dropped because search was enabled or a word was still pending. [5] ``SKIP``: a
-       sweep was skipped. [6] ``STREAM_STOP``: the ADC stream stopped.
+       sweep was skipped. [6] ``STREAM_STOP``: the 160-cycle timeout ended a running ADC stream. A receiver
+       reset or BIST does not set it, although the stream also counts as stopped after them.
    * - 0x06
      - ``IRQ_MASK``
      - RW
      - 0x0000
-     - A 1 lets the flag of the same bit drive ``irq``.
+     - [6:0], one bit per flag of ``IRQ_STATUS``. A 1 lets the flag of the same bit drive ``irq``.
    * - 0x07
      - ``DC_SHIFT``
      - RW
@@ -221,7 +225,7 @@ clears the receiver's state but leaves the register file as it is.
      - ``WATCH``
      - RW
      - 0x0010
-     - [7:0] W, the number of sweeps watched after the first detection.
+     - [7:0] W, the number of sweeps watched after the first detection. Taken when the window opens.
    * - 0x0D
      - ``LEAD_IN``
      - RW
@@ -231,7 +235,8 @@ clears the receiver's state but leaves the register file as it is.
      - ``PKT_LEN``
      - RW
      - 0x0800
-     - [15:0] packet length in samples. 0 ends the packet at once with no sample sent.
+     - [15:0] packet length in samples. 0 ends the packet at once with no sample sent. Taken at the commit, so a
+       write during a packet applies to the next one.
    * - 0x0F
      - ``OUT_SHIFT``
      - RW
@@ -252,7 +257,7 @@ clears the receiver's state but leaves the register file as it is.
      - WO
      - \-
      - Four writes make one 64-bit word, bits 15 to 0 first. The fourth writes the word to ``COEF_ADDR`` and
-       increments ``COEF_ADDR``.
+       increments ``COEF_ADDR``. Reads 0.
    * - 0x14
      - ``DET_INFO``
      - RO
@@ -329,14 +334,17 @@ the replay catches up with the newest stored sample there is one sample per ``ou
 new ADC sample, so ``out_valid`` is then high for one cycle in twelve. After the last sample ``out_valid`` falls on the
 next falling edge, and ``out_clk`` makes one more whole cycle before it stops low.
 
-``out_clk`` starts when the first word is ready, about 12 core cycles after the commit, so the first falling edge
-always carries a sample. A packet ends after ``PKT_LEN`` samples, on ``CMD.STOP``, when the ADC stream stops, or on a
+``out_clk`` starts when the first word is ready, 12 or 13 core cycles after the ``core_clk`` edge that sets
+``IRQ_STATUS.COMMIT`` (13 when a sample is written to the packet ring in the cycle in which the first read would
+start), so the first falling edge always carries a sample. A packet ends after ``PKT_LEN`` samples, on ``CMD.STOP``, when the ADC stream stops, or on a
 receiver reset, a chip reset or the start of BIST. All but the chip reset end it at a normal ``out_clk`` fall, as
 above. A chip reset stops ``out_clk`` low at once. A packet that ends before its first word (``PKT_LEN`` of 0, or an
 early end in those first cycles) gives its status flag with no ``out_clk`` edge at all. One that ends after ``out_clk`` has risen but before its first
 falling edge sends no word, and ``out_clk`` makes its remaining cycles with ``out_valid`` low before it stops. When the last word has
 already been launched the packet counts as done. Otherwise an ADC stop or a reset (``PKT_TRUNC``) takes precedence
-over ``CMD.STOP`` (``PKT_STOPPED``). A ``CMD.STOP`` in the commit cycle itself is ignored.
+over ``CMD.STOP`` (``PKT_STOPPED``). This holds until ``out_clk`` stops: an ADC stop, a receiver reset or the start
+of BIST in the last ``out_clk`` cycle after ``CMD.STOP`` has ended the packet also gives ``PKT_TRUNC``. A
+``CMD.STOP`` in the commit cycle itself is ignored.
 
 Test access port
 ----------------
@@ -432,7 +440,8 @@ how a chip behaves.
 
 The pass bits of BIST_STATUS are, from bit 1 up, ``u_hist_a``, ``u_hist_b``, ``u_coef``, ``u_pkt_a0``,
 ``u_pkt_a1``, ``u_pkt_b0`` and ``u_pkt_b1``. A pass bit reads 1 only when done is 1 and its macro showed no
-mismatch. The bypass and status registers capture 0 in Capture-DR except where stated.
+mismatch. Leaving BIST mode clears done and the pass bits, so ``BIST_STATUS`` reads 0x00 after BIST mode is entered
+again until a new march completes. The bypass and status registers capture 0 in Capture-DR except where stated.
 
 The march writes every word of every SRAM, so the coefficients are lost after BIST, and you must load them again
 before search. The chip reset and the receiver reset keep them. You can load them in BIST mode once done reads 1, or

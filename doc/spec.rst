@@ -53,11 +53,14 @@ estimate times 2^16:
    z = clamp((y + 2^(g-1)) >>> g, -127, 127)                 if g > 0,  g = GAIN_SHIFT
 
 A branch's sample is the 16-bit word {z_I, z_Q}. Each sample gets an 11-bit index n, which counts up from 0 after a
-chip or receiver reset and wraps at 2,048.
+chip or receiver reset and wraps at 2,048. The sample is presented to the correlator in the cycle that starts at the
+tenth rising ``core_clk`` edge after the rising ``adc_clk`` edge that samples Q_B, or at the eleventh when the flag
+changes too close to the first edge for the first synchronizer stage, so 9 to 11 core cycles after that edge.
 
 When no frame has been loaded for 160 core cycles (the 96 of a sample period plus 64), the ADC stream counts as
 stopped. The stream also counts as stopped after a chip reset, a receiver reset and BIST. The first frame after a stop
-restarts the fill count.
+restarts the fill count. An ADC stop keeps the DC estimates, and the chip reset, the receiver reset and BIST clear
+them.
 
 History and packet rings
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -67,8 +70,8 @@ Sample n of a branch goes into its history SRAM at ring index n mod 256 (word (n
 ``u_pkt_x0`` and 512 to 1023 in ``u_pkt_x1``). Both writes are masked writes of the sample's own 16 bits.
 
 The fill count is the number of samples stored since the last restart (chip reset, receiver reset, BIST or the first
-frame after an ADC stop), saturating. A sweep of sample n is full when the fill count, with n counted, is at least
-96 + ``LEAD_IN``.
+frame after an ADC stop, which counts as 1), saturating. A sweep of sample n is full when the fill count, with n
+counted, is at least 96 + ``LEAD_IN``.
 
 Correlator
 ~~~~~~~~~~
@@ -658,9 +661,13 @@ leave half of each period to the tester.
    * - all other outputs
      - shift
      - strobed 20 ns after the rising ``core_clk`` edge (scan-out path about 8 ns)
-   * - all other inputs and outputs
+   * - all other inputs
      - capture, bist
-     - 50% of the core period against the mean clock arrival
+     - change 25% to 50% of the core period (2.17 ns to 4.34 ns) after the rising ``core_clk`` edge at the pin
+   * - all other outputs
+     - capture, bist
+     - strobed 50% of the core period after the rising ``core_clk`` edge at the pin that follows the launching edge
+       (two-cycle setup, 13.02 ns from the launching edge)
 
 The 10 ns minimum on the scan inputs keeps the first flop of each chain, which sees ``core_clk`` up to 3.5 ns after
 the pin, free of hold buffers.

@@ -369,7 +369,8 @@ have the same seven SRAMs, march and status register, so the steps and results b
 #. Load instruction 0100 (BIST_STATUS), which keeps BIST mode.
 #. Wait at least 10,250 ``core_clk`` cycles and two TCK cycles (89.2 us at 115.2 MHz and 10 MHz), then scan the
    8-bit data register. Every scan captures the status again, so if done reads 0, scan it again later.
-#. Load another instruction or reset the TAP to end BIST mode.
+#. Load another instruction or reset the TAP to end BIST mode. Leaving BIST mode clears done and the pass bits, so
+   ``BIST_STATUS`` reads 0x00 after BIST mode is entered again until a new march completes.
 
 The march writes and reads 512 addresses ten times over each of two backgrounds (solid and checkerboard), 10,240
 memory cycles in all. The smaller macros ignore the addresses above their depth. The status register reads as
