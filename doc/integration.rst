@@ -565,8 +565,8 @@ hypothesis (:doc:`interface`). The table lists what changes for you.
      - 0x5044, 0x0006
      - 0x5048, 0x0008
    * - IDCODE
-     - 0x15044001 to 0x45044001 (releases 1.0 to 1.3)
-     - 0x15048001 (version 1)
+     - 0x15044001 to 0x45044001 (releases 1.0 to 1.3), 0x55044001 (release 2.0)
+     - 0x15048001 (version 1), 0x25048001 (release 2.0)
    * - Hypotheses per branch and sample
      - three, from fields 0 to 2 of each coefficient word
      - four, from fields 0 to 3
@@ -581,7 +581,7 @@ Place the die from the Eight-lane pad map or from the part's own abstract, not f
 the die is larger and every bond pad has moved. Software that serves both parts can tell them apart by ``ID`` or
 ``CONFIG``. On part 0x5048, load all four fields of every coefficient word, because the fourth hypothesis is
 searched in every sweep. Read the part as well as the version from IDCODE, because version 1 of part 0x5048 has the
-logic of version 4 of part 0x5044. The two rules under Coefficients around a march apply only to versions 1 to 3 of
+logic of version 4 of part 0x5044, and version 2 that of version 5. The two rules under Coefficients around a march apply only to versions 1 to 3 of
 part 0x5044.
 
 The SPI, interrupt and reset budgets count from the mean ``core_clk`` arrival at the registers, as on the six-lane

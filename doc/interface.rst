@@ -230,7 +230,9 @@ clears the receiver's state but leaves the register file as it is.
      - ``LEAD_IN``
      - RW
      - 0x0000
-     - [7:0] samples replayed ahead of the preamble start.
+     - [7:0] samples replayed ahead of the preamble start. A sample is judged full with the value that stands when
+       it is stored, and a window starts its packet with the value of its first sweep's sample, so a write applies
+       from the next sample stored.
    * - 0x0E
      - ``PKT_LEN``
      - RW
@@ -241,7 +243,8 @@ clears the receiver's state but leaves the register file as it is.
      - ``OUT_SHIFT``
      - RW
      - 0x0007
-     - [3:0] right shift from the combiner sum to the 8-bit output.
+     - [3:0] right shift from the combiner sum to the 8-bit output. The combiner takes it once per sample, for both
+       the rounding and the shift, when it starts the sample, so a write applies from the next sample it starts.
    * - 0x10
      - ``COEF_BASE``
      - RW
@@ -311,8 +314,10 @@ clears the receiver's state but leaves the register file as it is.
      - Sweeps with a detection during a replay, which are not acted on.
 
 The status counters are 32 bits and wrap. Reading the low half copies the high half into that counter's own shadow
-register in the same cycle, and reading the high half returns the shadow, so you read a counter consistently by reading the low half
-first. The chip reset and ``CMD.CLR_COUNTERS`` clear them.
+register in the same cycle, and reading the high half returns the shadow, so you read a counter consistently by
+reading the low half first. Only the first word of a read frame copies the shadow: in a frame of several words at a
+low half, the shadow holds the high half that belongs to the first word. The chip reset and ``CMD.CLR_COUNTERS``
+clear them.
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_MASK``, registered. It stays high until you clear the flags or the mask.
 
@@ -350,7 +355,11 @@ Test access port
 ----------------
 
 The TAP follows the IEEE 1149.1 state machine (IEEE Std 1149.1, clause 6) with a 4-bit instruction register, which
-captures 0101 in Capture-IR. TDI is sampled on the rising edge of TCK and TDO changes on the falling edge.
+captures 0101 in Capture-IR. TDI is sampled on the rising edge of TCK and TDO changes on the falling edge. The
+instruction and the test mode and BIST mode it selects change on the falling edge in Update-IR, and return to
+IDCODE with both modes off on the falling edge in Test-Logic-Reset, so a TMS reset takes effect on the falling edge
+after its fifth rising edge. A march starts on the falling edge in Update-DR. The core sees each change after its
+synchronizer, two or three core cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -432,11 +441,23 @@ version changes with each release of a part.
      - 0x0008
      - 0x15048001
      - the same tie pairs, bit 0 on its tie-high cell and bits 1 to 3 on their tie-low cells
+   * - 0x5044
+     - 2.0
+     - 5 (0101)
+     - 0x0006
+     - 0x55044001
+     - the same tie pairs on a new layout, bits 0 and 2 on their tie-high cells
+   * - 0x5048
+     - 2.0
+     - 2 (0010)
+     - 0x0008
+     - 0x25048001
+     - the same tie pairs on a new layout, bit 1 on its tie-high cell
 
 To tell the parts and releases apart, read IDCODE (instruction 0001, 32 bits, selected after Test-Logic-Reset) and
 compare bits 27 to 12 for the part and bits 31 to 28 for the version. Bits 11 to 0 are the same on every chip. Note
-that version 1 of part 0x5048 carries the logic of version 4 of part 0x5044, so a version alone does not tell you
-how a chip behaves.
+that version 1 of part 0x5048 carries the logic of version 4 of part 0x5044, and version 2 of part 0x5048 that of
+version 5, so a version alone does not tell you how a chip behaves.
 
 The pass bits of BIST_STATUS are, from bit 1 up, ``u_hist_a``, ``u_hist_b``, ``u_coef``, ``u_pkt_a0``,
 ``u_pkt_a1``, ``u_pkt_b0`` and ``u_pkt_b1``. A pass bit reads 1 only when done is 1 and its macro showed no
@@ -480,7 +501,8 @@ Requests that meet
    * - Coefficient write in BIST mode before the march starts
      - The word is written at once, as during the receiver reset, and the march then overwrites it.
    * - Coefficient write while the march runs
-     - The march takes the SRAM ports on the third core edge after the Update-DR that starts it. From then on the
+     - The march takes the SRAM ports on the third core edge after the falling TCK edge in the Update-DR that starts
+       it. From then on the
        word is held, with ``STATUS.COEF_BUSY`` at 1, until the march hands the ports back. That happens when the
        march is done, or when a TAP reset or an instruction other than ``BIST_CTRL`` and ``BIST_STATUS`` abandons
        it. The word is written two core cycles later, so it is kept after BIST. ``COEF_DROP`` stays 0.
@@ -503,7 +525,8 @@ Requests that meet
        write waits for one sweep at most. During the 89 us march every word after the first is dropped.
    * - Status counter read while it counts
      - The low half is captured at the command byte's last rising edge, and the high half at the same edge into the
-       shadow. An event in that cycle is counted in the captured value or in the next read, never lost.
+       shadow. An event in that cycle is counted in the captured value or in the next read, never lost. The captures
+       for further words of the frame leave the shadow as it is.
    * - ``CMD.STOP`` during a replay
      - ``out_valid`` falls at the next ``out_clk`` fall, ``PKT_STOPPED`` is set and search goes on.
    * - ``CMD.STOP`` with no replay
@@ -513,8 +536,13 @@ Requests that meet
    * - Detection during a replay
      - Counted in ``CNT_IGNORED`` and not acted on.
    * - ADC stream stops during the window or a replay
-     - The window is cancelled with no commit. A replay ends at the next ``out_clk`` fall with ``PKT_TRUNC``.
+     - The window is cancelled with no commit, also when its last sweep is still queued or running as the stream
+       stops. Such sweeps count as not full, so no window opens on them, and ``STATUS.WATCH`` is 0 while
+       ``STATUS.STREAM_STOPPED`` is 1. A replay ends at the next ``out_clk`` fall with ``PKT_TRUNC``.
        ``STREAM_STOP`` is set in both cases.
+   * - ``SEARCH_EN`` cleared during the window
+     - The window is cancelled with no commit, as for an ADC stop. When search is enabled again, the next detecting
+       sweep opens a new window.
    * - SPI frame during the chip reset
      - Ignored, ``spi_miso`` is high impedance. The slave accepts the first frame that starts after it has seen
        ``spi_cs_n`` high out of reset.
@@ -526,7 +554,8 @@ Requests that meet
      - BIST mode holds the receiver in reset for as long as it lasts. A replay ends as for ``CMD.STOP`` but with
        ``PKT_TRUNC``. After BIST the fill counts restart, so nothing stored before BIST is searched or replayed.
    * - TAP reset during BIST
-     - BIST mode ends at once, the march is abandoned and done stays 0. The receiver restarts as after BIST.
+     - BIST mode ends on the falling TCK edge in Test-Logic-Reset, at once for ``tap_trst_n``, the march is
+       abandoned and done stays 0. The receiver restarts as after BIST.
    * - ``spi_cs_n`` rising in mid-transfer
      - The frame ends. A partial data word is discarded, and a read has no effect beyond the shadow copy.
    * - ``RX_RESET`` written while a frame crosses from ``adc_clk``

@@ -71,7 +71,8 @@ Sample n of a branch goes into its history SRAM at ring index n mod 256 (word (n
 
 The fill count is the number of samples stored since the last restart (chip reset, receiver reset, BIST or the first
 frame after an ADC stop, which counts as 1), saturating. A sweep of sample n is full when the fill count, with n
-counted, is at least 96 + ``LEAD_IN``.
+counted, is at least 96 + ``LEAD_IN``, with ``LEAD_IN`` as it stands when sample n is stored. A sweep that has not
+reached the threshold compare when the ADC stream stops is not full.
 
 Correlator
 ~~~~~~~~~~
@@ -123,7 +124,9 @@ Diversity decision
 ~~~~~~~~~~~~~~~~~~
 
 A detecting sweep while no window is open and no replay runs opens the observation window. The window covers that
-sweep and the next W = ``WATCH`` sweeps. For each branch X the controller keeps the entry of the window's largest peak
+sweep and the next W = ``WATCH`` sweeps, with W taken when it opens, and every one of them updates the entries, full
+or not. The window is cancelled with no commit as soon as the ADC stream counts as stopped or ``SEARCH_EN`` is 0,
+since no sweep could then close it, and no window opens in that time. For each branch X the controller keeps the entry of the window's largest peak
 of X, loaded by the first sweep and replaced only by a strictly larger peak. An entry holds the peak metric, its
 hypothesis, the sweep's sample index n, X's rounded complex value at that hypothesis and the other branch's rounded
 complex value at the same hypothesis in the same sweep.
@@ -140,7 +143,10 @@ one hypothesis.
    mx = largest |re|, |im| over v_S and v_W
    sh = smallest value in 0..9 with (mx >> sh) <= 127
    w = ( clamp(v.re >>> sh, -127, 127),  clamp(-(v.im >>> sh), -127, 127) )
-   start = (n_S - 95 - LEAD_IN) mod 2048
+   start = (n_S - 95 - L) mod 2048,  L = LEAD_IN of the window's first sweep
+
+L is the ``LEAD_IN`` with which the window's first sweep was judged full. Every later sweep of the window has a later
+sample index, so the start never lies before the first sample stored since the last restart.
 
 The committed select, weights and start are registered at most 7 cycles after the cycle in which the last
 accumulate of the window's last sweep is registered (cycle 0):
@@ -240,7 +246,8 @@ Replay and combiner
 ~~~~~~~~~~~~~~~~~~~
 
 On a commit the replay reads both packet rings from ``start`` and the combiner forms, with the weights as committed
-(already conjugated) and O = ``OUT_SHIFT``:
+(already conjugated) and O = ``OUT_SHIFT`` as it stands when the combiner starts the sample (one value for the
+rounding constant and the shift):
 
 .. code-block:: none
 
@@ -1033,7 +1040,9 @@ cell of the pair to the other. Release 1.0 has version 1, fixed in logic. Releas
 on ``u_ver1_hi`` and bits 0, 2 and 3 on the tie-low cells. Release 1.2 has version 3 (0011), with bit 0 moved to
 ``u_ver0_hi``. Release 1.3 has version 4 (0100), with bits 0 and 1 on their tie-low cells and bit 2 on ``u_ver2_hi``.
 The eight-lane part starts again at version 1 (0001) under its own part number, with bit 0 on ``u_ver0_hi`` and
-bits 1 to 3 on the tie-low cells. :doc:`interface` gives the full code of each part and release.
+bits 1 to 3 on the tie-low cells. Release 2.0 is a new layout of both parts, with version 5 (0101, bits 0 and 2 on
+their tie-high cells) on part 0x5044 and version 2 (0010, bit 1 on ``u_ver1_hi``) on part 0x5048.
+:doc:`interface` gives the full code of each part and release.
 
 The ECO places the pairs itself, after the tie repair of the base flow, which would give every load its own tie and
 break the pairs. The next state of ``u_core.u_tap.dr_shift`` bits 28 and 29 changes with the version, and bits 30 and
@@ -1504,8 +1513,9 @@ The coefficient memory keeps its content, except that an access in the cycle in 
 word it addresses, because the reset reaches the SRAM's control pins at no defined time. You must therefore reload
 the coefficients after a chip reset that came during search or a coefficient write.
 
-The TAP reset puts the TAP into Test-Logic-Reset with IDCODE selected and ends test mode and BIST mode at once. The
-core sees BIST mode end after its synchronizer (at most three core cycles), the march is abandoned with done at 0, and
+The TAP reset puts the TAP into Test-Logic-Reset with IDCODE selected and ends test mode and BIST mode, at once for
+``tap_trst_n`` and on the falling TCK edge after the fifth rising edge with ``tap_tms`` high. The core sees BIST
+mode end after its synchronizer (at most three core cycles), the march is abandoned with done at 0, and
 the receiver restarts as after BIST. Nothing else is reset. Hold ``tap_tms`` high while ``tap_trst_n`` rises, so that
 the TAP stays in Test-Logic-Reset whatever the TCK phase. Leaving test mode can clock the ``adc_clk`` flops through
 the ``clk_mux`` with a short pulse, so apply a chip reset after scan before functional use.
@@ -1560,8 +1570,10 @@ Minimum lengths
        pulse by up to 1.5 ns (slow falling edge), the reset tree by about 0.3 ns, and a flop needs 0.44 ns on its
        reset pin. In test mode the raw pulse reaches every flop. 10 ns leaves a factor of four.
    * - TAP reset
-     - ``tap_trst_n`` low for 10 ns, or five rising TCK edges with ``tap_tms`` high (500 ns at 10 MHz)
-     - As for the chip reset. The five TCK cycles are those of IEEE 1149.1.
+     - ``tap_trst_n`` low for 10 ns, or five rising TCK edges with ``tap_tms`` high and the falling edge after them
+       (450 ns at 10 MHz)
+     - As for the chip reset. The five TCK cycles are those of IEEE 1149.1, whose Test-Logic-Reset resets the
+       instruction on the falling edge.
    * - receiver reset
      - 16 core cycles (139 ns)
      - The output port needs up to 8 core cycles to the next ``out_clk`` fall and 8 more for the last ``out_clk``

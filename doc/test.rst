@@ -65,9 +65,18 @@ and bits 31 to 28 its version, and bits 11 to 0 are the same on every chip (:doc
    * - 0x5048, eight lanes
      - ``pdet_lanes8``, version 1
      - 0x15048001
+   * - 0x5044, six lanes
+     - 2.0
+     - 0x55044001
+   * - 0x5048, eight lanes
+     - 2.0
+     - 0x25048001
 
-Version 1 of part 0x5048 has the logic of release 1.3, so read the part as well as the version before you choose a
-test program.
+Version 1 of part 0x5048 has the logic of release 1.3, and version 2 that of release 2.0, so read the part as well
+as the version before you choose a test program. Releases 1.0 to 1.3 and version 1 of part 0x5048 change test mode
+and BIST mode, and toggle the march start, on the rising TCK edge that leaves Update-IR, Update-DR or
+Test-Logic-Reset rather than on the falling edge in it, so on those chips a TMS reset or a new instruction takes
+effect only with one more TCK cycle.
 
 Pads in test mode
 -----------------
@@ -106,7 +115,7 @@ Entering scan mode
 ~~~~~~~~~~~~~~~~~~
 
 #. Reset the chip as above, with ``adc_frame`` low.
-#. Load instruction 0010 (SCAN). Test mode starts on Update-IR.
+#. Load instruction 0010 (SCAN). Test mode starts on the falling TCK edge in Update-IR.
 #. Return to Run-Test/Idle. TCK may then stop, and the TAP keeps SCAN until you load another instruction or reset
    the TAP.
 
@@ -364,8 +373,8 @@ mode holds the receiver in reset and opens the array, metric and replay clock ga
 have the same seven SRAMs, march and status register, so the steps and results below hold for either.
 
 #. Reset the chip as above, with ``core_clk`` running.
-#. Load instruction 0011 (BIST_CTRL). BIST mode starts on Update-IR.
-#. Scan the 1-bit data register with a 1. Its Update-DR starts the march.
+#. Load instruction 0011 (BIST_CTRL). BIST mode starts on the falling TCK edge in Update-IR.
+#. Scan the 1-bit data register with a 1. The falling TCK edge in its Update-DR starts the march.
 #. Load instruction 0100 (BIST_STATUS), which keeps BIST mode.
 #. Wait at least 10,250 ``core_clk`` cycles and two TCK cycles (89.2 us at 115.2 MHz and 10 MHz), then scan the
    8-bit data register. Every scan captures the status again, so if done reads 0, scan it again later.
@@ -454,8 +463,8 @@ IDCODE versions 1 to 3 (releases 1.0 to 1.2), which lose a word whose fourth ``C
 ``BIST_CTRL`` Update-DR of step 3. Reload the whole coefficient table after any march, completed or abandoned, and
 send no coefficient word from that Update-DR until ``BIST_STATUS`` reads done, or until BIST mode has ended if the
 march was abandoned. Reading ``COEF_BUSY`` before the Update-DR does not protect the word, because the lost word
-arrives after it. Chips of version 4 of part 0x5044, and every version of part 0x5048, hold that word until the march hands the SRAM
-ports back, as they hold any word sent during the march (:doc:`interface`, Requests that meet).
+arrives after it. Chips of versions 4 and 5 of part 0x5044, and every version of part 0x5048, hold that word until the
+march hands the SRAM ports back, as they hold any word sent during the march (:doc:`interface`, Requests that meet).
 
 Simulations
 -----------

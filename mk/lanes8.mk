@@ -4,6 +4,7 @@ LANES8 := build/pdet_lanes8
 LANES8_PATCHES := eco/eco1/apply.sh eco/eco1/rtl.patch eco/eco1/test.patch \
 	eco/eco2/apply.sh eco/eco2/rtl.patch eco/eco2/test.patch \
 	eco/eco3/apply.sh eco/eco3/rtl.patch eco/eco3/test.patch \
+	release2/apply.sh release2/rtl.patch release2/test.patch \
 	part/lanes8/apply.sh part/lanes8/rtl.patch part/lanes8/test.patch
 LANES8_SOURCES := $(LANES8_PATCHES) design.json $(RTL) $(sort $(wildcard tb/*)) $(sort $(wildcard tests/sims/*))
 LANES8_MAKE := $(MAKE) --no-print-directory PART=lanes8 LANES=8 BUILD=$(LANES8)
@@ -18,7 +19,7 @@ $(shell mkdir -p $(LANES8); key=$$(cat $(LANES8_SOURCES) | sha1sum | cut -c1-16)
 
 lanes8-src: $(LANES8)/src/design.json
 
-# Apply the patches of eco1 to eco3 and the part's own to a copy of the frozen sources
+# Apply the patches of eco1 to eco3, release 2.0's and the part's own to a copy of the frozen sources
 $(LANES8)/src/design.json: $(LANES8)/lanes8_src.key
 	bash part/lanes8/apply.sh $(LANES8)/src
 

@@ -14,8 +14,9 @@ out="${PROOFS:-build/proofs}/$mutant"
 engines=${ENGINES:-bmc pdr kind}
 limit=${PROOF_TIMEOUT:-1200}
 
-# Write the mutated module and the miter
-python3 tests/proofs/mutate.py "$mutant" "$out" --lanes "${LANES:-6}" || {
+# Write the mutated module and the miter from the sources under PROOF_RTL
+export PROOF_RTL=${PROOF_RTL:-rtl}
+python3 tests/proofs/mutate.py "$mutant" "$out" --rtl "$PROOF_RTL" --lanes "${LANES:-6}" || {
     echo "$tag: UNDECIDED, no mutant written"
     exit 2
 }
