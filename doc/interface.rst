@@ -244,7 +244,8 @@ clears the receiver's state but leaves the register file as it is.
      - RW
      - 0x0007
      - [3:0] right shift from the combiner sum to the 8-bit output. The combiner takes it once per sample, for both
-       the rounding and the shift, when it starts the sample, so a write applies from the next sample it starts.
+       the rounding and the shift, when it starts the sample. At most two words launched after the write's last SCLK
+       edge carry the old value.
    * - 0x10
      - ``COEF_BASE``
      - RW
@@ -358,8 +359,9 @@ The TAP follows the IEEE 1149.1 state machine (IEEE Std 1149.1, clause 6) with a
 captures 0101 in Capture-IR. TDI is sampled on the rising edge of TCK and TDO changes on the falling edge. The
 instruction and the test mode and BIST mode it selects change on the falling edge in Update-IR, and return to
 IDCODE with both modes off on the falling edge in Test-Logic-Reset, so a TMS reset takes effect on the falling edge
-after its fifth rising edge. A march starts on the falling edge in Update-DR. The core sees each change after its
-synchronizer, two or three core cycles later.
+after its fifth rising edge. A march starts on the falling edge in Update-DR. ``STATUS.BIST_MODE`` and the receiver
+reset follow a change of BIST mode on the third rising ``core_clk`` edge after that TCK edge, and the march takes the
+SRAM ports on the third rising ``core_clk`` edge after the falling edge in Update-DR.
 
 .. list-table::
    :header-rows: 1
@@ -537,12 +539,17 @@ Requests that meet
      - Counted in ``CNT_IGNORED`` and not acted on.
    * - ADC stream stops during the window or a replay
      - The window is cancelled with no commit, also when its last sweep is still queued or running as the stream
-       stops. Such sweeps count as not full, so no window opens on them, and ``STATUS.WATCH`` is 0 while
-       ``STATUS.STREAM_STOPPED`` is 1. A replay ends at the next ``out_clk`` fall with ``PKT_TRUNC``.
-       ``STREAM_STOP`` is set in both cases.
+       stops, and no window opens while ``STATUS.STREAM_STOPPED`` is 1. A sweep that has not reached its cycle 3
+       when the stream stops counts as not full, so it opens no window after the restart. A stop in the commit
+       cycle or later leaves the commit, and its packet ends at once with ``PKT_TRUNC`` and no ``out_clk`` edge. A
+       replay ends at the next ``out_clk`` fall with ``PKT_TRUNC``. ``STREAM_STOP`` is set in every case.
    * - ``SEARCH_EN`` cleared during the window
-     - The window is cancelled with no commit, as for an ADC stop. When search is enabled again, the next detecting
-       sweep opens a new window.
+     - The window is cancelled with no commit, as for an ADC stop, and no window opens while ``SEARCH_EN`` is 0. A
+       clear in the commit cycle or later leaves the commit and its packet. When search is enabled again, the next
+       detecting sweep opens a new window.
+   * - ``LEAD_IN`` written while a window is open
+     - The window keeps the ``LEAD_IN`` with which its first sweep was judged full, so its packet never starts before
+       the first sample stored since the last restart. The new value applies to samples stored after the write.
    * - SPI frame during the chip reset
      - Ignored, ``spi_miso`` is high impedance. The slave accepts the first frame that starts after it has seen
        ``spi_cs_n`` high out of reset.

@@ -72,7 +72,8 @@ Sample n of a branch goes into its history SRAM at ring index n mod 256 (word (n
 The fill count is the number of samples stored since the last restart (chip reset, receiver reset, BIST or the first
 frame after an ADC stop, which counts as 1), saturating. A sweep of sample n is full when the fill count, with n
 counted, is at least 96 + ``LEAD_IN``, with ``LEAD_IN`` as it stands when sample n is stored. A sweep that has not
-reached the threshold compare when the ADC stream stops is not full.
+reached its cycle 3 (counted as under Diversity decision) when the ADC stream stops is not full, whether it is queued, runs in the array or is
+in the first cycles of the metric pipeline, because a window on it would replay across the gap.
 
 Correlator
 ~~~~~~~~~~
@@ -125,11 +126,14 @@ Diversity decision
 
 A detecting sweep while no window is open and no replay runs opens the observation window. The window covers that
 sweep and the next W = ``WATCH`` sweeps, with W taken when it opens, and every one of them updates the entries, full
-or not. The window is cancelled with no commit as soon as the ADC stream counts as stopped or ``SEARCH_EN`` is 0,
-since no sweep could then close it, and no window opens in that time. For each branch X the controller keeps the entry of the window's largest peak
-of X, loaded by the first sweep and replaced only by a strictly larger peak. An entry holds the peak metric, its
-hypothesis, the sweep's sample index n, X's rounded complex value at that hypothesis and the other branch's rounded
-complex value at the same hypothesis in the same sweep.
+or not. The window is cancelled with no commit when the ADC stream counts as stopped or ``SEARCH_EN`` is 0 in any
+cycle from cycle 3 of its first sweep to cycle 6 of its last (cycles as in the table below), since no sweep could then
+close it, and no window opens in that time. A stop or a clear in cycle 7 or later leaves the commit.
+
+For each branch X the controller keeps the entry of the window's largest peak of X, loaded by the first sweep and
+replaced only by a strictly larger peak. An entry holds the peak metric, its hypothesis, the sweep's sample index n,
+X's rounded complex value at that hypothesis and the other branch's rounded complex value at the same hypothesis in
+the same sweep.
 
 After the window's last sweep the controller commits. The stronger branch S is A if m_A >= m_B, otherwise B, and W
 is the other one. All complex values are taken from S's entry, so both weights and the start come from one sweep and
@@ -295,16 +299,18 @@ cycle 2 and break the decision latency. They read 0 outside ``acc_valid``.
      - This sample restarts the fill count.
    * - ``stream_stopped``
      - capture
-     - Level, ADC stream stopped. ``stream_stop`` is its one-cycle rising pulse.
+     - Level, ADC stream stopped, read by diversity. ``stream_stop`` is its one-cycle rising pulse, which marks the
+       sweeps in the array and the metric pipeline not full.
    * - ``acc_valid``, ``acc_hyp[1:0]``, ``acc_last``
      - corr_array
      - A lane pair finishes: hypothesis ``acc_hyp``, the last of the sweep when ``acc_last``.
    * - ``acc_a_i``, ``acc_a_q``, ``acc_b_i``, ``acc_b_q`` [23:0]
      - corr_array
      - The finished accumulators of branch A and B.
-   * - ``acc_n[10:0]``, ``acc_full``
+   * - ``acc_n[10:0]``, ``acc_full``, ``acc_lead_in[7:0]``
      - corr_array
-     - The sweep's sample index and whether the sweep is full, valid with ``acc_valid``.
+     - The sweep's sample index, whether the sweep is full and the ``LEAD_IN`` that judged it, valid with
+       ``acc_valid``.
    * - ``sweep_skip``
      - corr_array
      - A sweep was skipped.
@@ -314,6 +320,9 @@ cycle 2 and break the decision latency. They read 0 outside ``acc_valid``.
    * - ``pk_*_a``, ``pk_*_b``
      - metric
      - Per branch: peak metric, hypothesis, own complex value and the other branch's value at that hypothesis.
+   * - ``pk_n[10:0]``, ``pk_lead_in[7:0]``
+     - metric
+     - The sweep's sample index and the ``LEAD_IN`` that judged it, valid with ``pk_valid``.
    * - ``commit``
      - diversity
      - The decision is committed, with ``sel_mrc``, ``sel_b``, ``det_hyp``, ``w_a``, ``w_b``, ``w_shift``,
