@@ -4,7 +4,8 @@ THREADS ?= 4
 LANES ?= 6
 BUILD ?= build/pdet
 PART ?= pdet
-SCRATCH := $(if $(filter lanes8,$(PART)),$(BUILD)/flow,build/flow)
+ONE_PASS := $(filter lanes8 rel2,$(PART))
+SCRATCH := $(if $(ONE_PASS),$(BUILD)/flow,build/flow)
 LOGS := $(BUILD)/logs
 
 export THREADS LANES BUILD PART
@@ -12,12 +13,18 @@ export THREADS LANES BUILD PART
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 
-# The eight-lane part synthesizes its patched copy of the sources and has a floorplan of its own
+# The parts of the one-pass flow synthesize their patched copy of the sources. The eight-lane part has a floorplan
+# of its own, and release 2.0 keeps the six-lane floorplan with its revision ties held.
 SYNTH_RTL := $(RTL)
 FLOORPLAN_TCL := flow/floorplan.tcl flow/pad_slots.tcl
-ifeq ($(PART),lanes8)
+ifneq ($(ONE_PASS),)
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BUILD)/src/design.json"))["files"]))')
+endif
+ifeq ($(PART),lanes8)
 FLOORPLAN_TCL := flow/lanes8/floorplan.tcl flow/lanes8/pad_slots.tcl flow/pad_slots.tcl
+endif
+ifeq ($(PART),rel2)
+FLOORPLAN_TCL := flow/rel2/floorplan.tcl flow/floorplan.tcl flow/pad_slots.tcl
 endif
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 

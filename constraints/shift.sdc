@@ -4,7 +4,9 @@ set core_period 40.0
 source constraints/board.sdc
 source constraints/test_pins.sdc
 
-# Shift with the TAP in SCAN and adc_frame high, which opens every clock gate and selects each scan input
+# Shift with the TAP in SCAN and adc_frame high, which opens every clock gate and selects each scan input. The case
+# on scan_en leaves its own change untimed here and in capture mode, so scripts/scan_enable_check.tcl lifts it and
+# times adc_frame to every SE and TE pin against the input window below.
 set_case_analysis 1 $test_mode_pin
 set_case_analysis 1 $scan_enable_pin
 

@@ -11,7 +11,7 @@ FILL_EXTRACT := scripts/fill_extract.sh flow/fill_trial.tcl flow/fill_timing.tcl
 $(call stage_key,eco,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FILL_EXTRACT) $(SDC),$(subst $(space),-,$(ECO_MODES)))
 $(call stage_key,drive,flow/setup.tcl flow/corners.tcl flow/eco_drive.tcl $(FILL_EXTRACT) constraints/func.sdc,)
 $(call stage_key,hold,flow/setup.tcl flow/corners.tcl flow/eco_hold.tcl $(FILL_EXTRACT) $(SDC),)
-ifeq ($(PART),lanes8)
+ifneq ($(ONE_PASS),)
 $(call stage_key,drive_again,flow/lanes8/drive_again.tcl flow/eco_drive.tcl,)
 endif
 $(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py,)
@@ -20,10 +20,10 @@ $(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl script
 	check-top-layer check-top-layer-fault \
 	check-tm2-spacing check-tm2-spacing-fault check-layout
 
-# The eight-lane part sizes its clock leaves before the repairs and places its spare cells after them
+# The one-pass flow sizes its clock leaves before the repairs and places its spare cells after them
 REPAIR_START := $(BUILD)/4_1_cts.odb
 REPAIR_END := $(BUILD)/4_cts.odb
-ifeq ($(PART),lanes8)
+ifneq ($(ONE_PASS),)
 REPAIR_START := $(BUILD)/4_1_leaves.odb
 REPAIR_END := $(BUILD)/4_2_repaired.odb
 endif
@@ -53,9 +53,9 @@ $(REPAIR_END): $(REPAIR_START)
 		from=$(BUILD)/4_2_repair_$$mode.odb; \
 	done; cp $$from $@
 
-# Size the clock leaves of the eight-lane part by their sinks' arrival and trim the dummy loads, on the placement
-# estimate of the wires, before the repairs
-ifeq ($(PART),lanes8)
+# Size the clock leaves by their sinks' arrival and trim the dummy loads, on the placement estimate of the wires,
+# before the repairs
+ifneq ($(ONE_PASS),)
 $(call stage_key,leaves,flow/setup.tcl flow/lanes8/cts_estimate.tcl flow/eco2/load.tcl flow/eco2/clock_net.tcl \
 	flow/eco2/resize.tcl flow/lanes8/clock_slew.tcl $(SDC),)
 
@@ -82,12 +82,14 @@ $(BUILD)/4_1_leaves.odb: $(BUILD)/4_1_cts.odb $(BUILD)/leaves.key
 	@grep -E "^cts_estimate:" $(LOGS)/4_1_resized.log
 endif
 
-# Place the spare clusters and the revision ties of the eight-lane part on the repaired tree, in filler space that is
-# taken out again before routing, since route.tcl reads 4_cts.odb
-ifeq ($(PART),lanes8)
+# Place the spare clusters and the revision ties on the repaired tree, in filler space that is taken out again before
+# routing, since route.tcl reads 4_cts.odb. Release 2.0 then moves the spare leaves that landed under a balancing
+# delay cell, whose subtree they slow.
+ifneq ($(ONE_PASS),)
+SPARE_LEAVES_TCL := $(if $(filter rel2,$(PART)),flow/rel2/spare_leaves.tcl flow/eco2/clock_net.tcl,)
 $(call stage_key,reset_tree,flow/setup.tcl flow/lanes8/reset_tree.tcl $(SDC),)
 $(call stage_key,spares,flow/setup.tcl flow/libraries.tcl flow/lanes8/spares_fill.tcl flow/eco1/place.tcl \
-	flow/eco1/spares.tcl flow/lanes8/spares_clock.tcl flow/lanes8/spares_unfill.tcl $(SDC),)
+	flow/eco1/spares.tcl flow/lanes8/spares_clock.tcl flow/lanes8/spares_unfill.tcl $(SPARE_LEAVES_TCL) $(SDC),)
 
 # Build the TAP's reset tree again as two levels once the repairs are done
 $(BUILD)/4_2_reset.odb: $(REPAIR_END) $(BUILD)/reset_tree.key
@@ -116,7 +118,15 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_2_reset.odb $(BUILD)/spares.key
 	@FROM_DB=$(BUILD)/4_3_unfilled.odb TO_DB=$(BUILD)/4_spares.odb $(OPENROAD) -log $(LOGS)/4_3_clock.log \
 		flow/lanes8/spares_clock.tcl > $(LOGS)/4_3_clock.out 2>&1 || { grep -E "^Error" $(LOGS)/4_3_clock.out; exit 1; }
 	@grep -E "^spares_clock: ([0-9]+ spare|[0-9]+ spares moved|before|cluster)" $(LOGS)/4_3_clock.log
+ifneq ($(SPARE_LEAVES_TCL),)
+	@echo "spares: spare leaves under delay cells, log in $(LOGS)/4_3_leaves.log"
+	@FROM_DB=$(BUILD)/4_spares.odb TO_DB=$(BUILD)/4_spares_leaves.odb $(OPENROAD) -log $(LOGS)/4_3_leaves.log \
+		$(firstword $(SPARE_LEAVES_TCL)) > $(LOGS)/4_3_leaves.out 2>&1 || { grep -E "^Error" $(LOGS)/4_3_leaves.out; exit 1; }
+	@grep -E "^spare_leaves:" $(LOGS)/4_3_leaves.log
+	cp $(BUILD)/4_spares_leaves.odb $@
+else
 	cp $(BUILD)/4_spares.odb $@
+endif
 endif
 
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
@@ -126,7 +136,7 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
 	@grep -E "^route:|^\[INFO DRT-0267\]|^\[INFO ANT-0002\]" $(LOGS)/5_route.log
 
 # Repair timing on the routed database, one mode a round, each on the sign-off extraction of the last round
-ifneq ($(PART),lanes8)
+ifeq ($(ONE_PASS),)
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 	@mkdir -p $(LOGS)
 	@from=5_route; for mode in $(ECO_MODES); do \
@@ -142,7 +152,7 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 	done; cp $(BUILD)/$$from.odb $@
 else
 
-# The eight-lane part runs each round as a stage of its own, func, capture, bist, shift, tap and func again, through
+# The one-pass flow runs each round as a stage of its own, func, capture, bist, shift, tap and func again, through
 # flow/lanes8/eco.tcl, which keeps the repairs off the global routes that the round does not hold (RSZ-0074)
 $(call stage_key,eco_round,flow/setup.tcl flow/corners.tcl flow/lanes8/eco.tcl flow/eco.tcl $(FILL_EXTRACT) $(SDC),)
 
@@ -184,8 +194,8 @@ $(BUILD)/5_drive.odb: $(BUILD)/5_eco.odb $(BUILD)/drive.key
 	@grep -E "^eco_drive:" $(LOGS)/5_drive.log
 
 # Delay the SRAM inputs that the drive buffers left short of hold, and split loads over the limit in test modes
-HOLD_DB := $(BUILD)/$(if $(filter lanes8,$(PART)),5_hold_driven,5_hold).odb
-$(HOLD_DB): $(BUILD)/5_drive.odb $(BUILD)/hold.key $(if $(filter lanes8,$(PART)),$(BUILD)/drive_again.key,)
+HOLD_DB := $(BUILD)/$(if $(ONE_PASS),5_hold_driven,5_hold).odb
+$(HOLD_DB): $(BUILD)/5_drive.odb $(BUILD)/hold.key $(if $(ONE_PASS),$(BUILD)/drive_again.key,)
 	@mkdir -p $(LOGS) $(BUILD)/eco_hold
 	@echo "eco_hold: extracting 5_drive.odb with its fill, log in $(BUILD)/eco_hold/fill_extract.log"
 	@bash scripts/fill_extract.sh $(BUILD) 5_drive $(BUILD)/eco_hold > $(BUILD)/eco_hold/fill_extract.log 2>&1 || { \
@@ -193,7 +203,7 @@ $(HOLD_DB): $(BUILD)/5_drive.odb $(BUILD)/hold.key $(if $(filter lanes8,$(PART))
 	@echo "eco_hold: log in $(LOGS)/5_hold.log"
 	SPEF_DIR=$(BUILD)/eco_hold/signoff/parasitics $(OPENROAD) -log $(LOGS)/5_hold.log flow/eco_hold.tcl > /dev/null
 	@grep -E "^eco_hold:" $(LOGS)/5_hold.log
-ifeq ($(PART),lanes8)
+ifneq ($(ONE_PASS),)
 	@mv $(BUILD)/5_hold.odb $(BUILD)/5_hold_first.odb
 	@mkdir -p $(BUILD)/eco_drive_again
 	@echo "eco_drive: extracting 5_hold_first.odb with its fill, log in $(BUILD)/eco_drive_again/fill_extract.log"
@@ -206,8 +216,8 @@ ifeq ($(PART),lanes8)
 	@grep -E "^eco_drive:" $(LOGS)/5_drive_again.log
 endif
 
-# Join the supply pins of the cells that the eight-lane part's spare clock stage held before their supplies
-ifeq ($(PART),lanes8)
+# Join the supply pins of the cells that the spare clock stage held before their supplies
+ifneq ($(ONE_PASS),)
 $(call stage_key,supplies,flow/setup.tcl flow/libraries.tcl flow/lanes8/supplies.tcl,)
 
 $(BUILD)/5_hold.odb: $(HOLD_DB) $(BUILD)/supplies.key
@@ -239,22 +249,23 @@ SIGNOFF_CONFIG ?= signoff/pdet.toml
 # to avoid overwriting those of the base layout.
 ifeq ($(BUILD),$(BASE_BUILD))
 FINAL_GDS := $(BUILD)/6_final.gds
-CHECK_DIR := $(if $(filter lanes8,$(PART)),$(BUILD)/checks,build)
+CHECK_DIR := $(if $(ONE_PASS),$(BUILD)/checks,build)
 else
 FINAL_GDS := $(abspath $(BUILD)/6_final.gds)
 CHECK_DIR := $(BUILD)/checks
 endif
 LAYOUT := $(CHECK_DIR)/layout
 
-# Insertion delay and skew of core_clk at the slow corner. The eight-lane part also reads the clock-pin slew at the
-# typical and fast corners, and fails a clock pin over 150 ps at the slow corner, as the plan bounds it.
-CLOCK_SLEW_LIMIT := $(if $(filter lanes8,$(PART)),SLEW_LIMIT=0.150,)
+# Insertion delay and skew of core_clk at the slow corner. A layout of the one-pass flow, whose tree stage sizes the
+# leaves for clock-pin slew, is also read at the typical and fast corners and fails a clock pin over 150 ps at the
+# slow corner, as the plan bounds it.
+CLOCK_SLEW_LIMIT := $(if $(ONE_PASS),SLEW_LIMIT=0.150,)
 check-clock-tree: $(FINAL_GDS)
 	@mkdir -p $(LAYOUT)
 	$(CLOCK_SLEW_LIMIT) $(OPENROAD) -log $(LAYOUT)/clock_tree_check.log scripts/clock_tree_check.tcl > /dev/null; \
 		status=$$?; grep -E "^clock_tree_check|^branch|^(all|free|array|metric|replay|regs|capture) " \
 		$(LAYOUT)/clock_tree_check.log; exit $$status
-ifeq ($(PART),lanes8)
+ifneq ($(ONE_PASS),)
 	@for corner in typ fast; do \
 		CORNER=$$corner $(OPENROAD) -log $(LAYOUT)/clock_tree_check_$$corner.log scripts/clock_tree_check.tcl \
 			> /dev/null || exit 1; \
@@ -274,7 +285,7 @@ check-clock-tree-fault: $(BASE_BUILD)/4_cts.odb
 		echo "check-clock-tree-fault: FAIL, the check passed a late SRAM clock"; exit 1; fi
 	@grep -E "^clock_tree_check: (FAIL|[0-9]+ sinks)" $(LAYOUT)/clock_tree_check_fault.log
 	@echo "check-clock-tree-fault: PASS, the check caught the late SRAM clock in $<"
-ifeq ($(PART),lanes8)
+ifneq ($(ONE_PASS),)
 	@echo "check-clock-tree-fault: a clock leaf taken down to buf_1 in a copy of $<"
 	BUILD=$(BASE_BUILD) FAULT_DB=$(LAYOUT)/clock_slew_fault.odb $(OPENROAD) -log $(LAYOUT)/clock_slew_fault.log \
 		tests/clock_slew_fault.tcl > /dev/null

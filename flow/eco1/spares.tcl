@@ -480,6 +480,7 @@ dict for {name entry} $leaves {
 }
 set leaf_reach 60.0
 set new_leaves 0
+set shared_clusters {}
 
 set scan_root ""
 foreach inst [$block getInsts] {
@@ -547,6 +548,15 @@ proc take_net {table_name x y loads} {
     set name [lindex $best 0]
     dict set table $name [lreplace [dict get $table $name] 1 1 8]
     return $best
+}
+
+# The same table with each net's count of loads as it stands, spares and new leaves included
+proc standing_loads {table} {
+    set block [ord::get_db_block]
+    dict for {name entry} $table {
+        dict set table $name [lreplace $entry 1 1 [load_count [$block findNet $name]]]
+    }
+    return $table
 }
 
 proc nearest_net {table x y loads} {
@@ -620,10 +630,24 @@ foreach site $sites {
             }
         }
     }
+    set leaf_table leaves
+    set parent_table parents
     set leaf_choice [nearest_net $leaves $site_x $site_y [llength $clock_pins]]
     set parent_choice [nearest_net $parents $site_x $site_y 1]
+
+    # Share a net with an earlier cluster, within its fanout, where every net on this side of the macros is taken. A
+    # cluster in a channel between two SRAMs can find every other net across one of them.
+    if {[lindex $leaf_choice 1] >= 1e9 && [lindex $parent_choice 1] >= 1e9} {
+        set shared_leaves [standing_loads $leaves]
+        set shared_parents [standing_loads $parents]
+        set leaf_table shared_leaves
+        set parent_table shared_parents
+        set leaf_choice [nearest_net $shared_leaves $site_x $site_y [llength $clock_pins]]
+        set parent_choice [nearest_net $shared_parents $site_x $site_y 1]
+        lappend shared_clusters $cluster
+    }
     if {[lindex $leaf_choice 1] > $leaf_reach && [lindex $parent_choice 1] < [lindex $leaf_choice 1]} {
-        lassign [take_net parents $site_x $site_y 1] parent leaf_distance
+        lassign [take_net $parent_table $site_x $site_y 1] parent leaf_distance
         set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] spare_${cluster}_clock]
         place_group [list $buffer] $site_x $site_y
         set leaf spare_${cluster}_clock_net
@@ -636,7 +660,7 @@ foreach site $sites {
         incr new_leaves
         set leaf_note "new leaf from $parent"
     } else {
-        lassign [take_net leaves $site_x $site_y [llength $clock_pins]] leaf leaf_distance
+        lassign [take_net $leaf_table $site_x $site_y [llength $clock_pins]] leaf leaf_distance
         set leaf_note "leaf $leaf"
     }
     foreach iterm $clock_pins {
@@ -677,6 +701,9 @@ foreach site $sites {
         $scan_distance $scan_note $leaf_distance $leaf_note]
 }
 puts "eco1_spares: $spare_count spare cells and $tie_count ties in [llength $sites] clusters, $new_leaves new clock leaves, $scan_tied gate test enables on a tie"
+if {[llength $shared_clusters] > 0} {
+    puts "eco1_spares: [llength $shared_clusters] clusters share a clock net with an earlier cluster: [join $shared_clusters {, }]"
+}
 
 # Measure the reach from every cell to the nearest cluster
 set distances [lsort -real [lmap cell $cells { nearest_site [lindex $cell 0] [lindex $cell 1] }]]

@@ -1,4 +1,4 @@
-# Placed timing of the eight-lane part by mode
+# Placed timing by mode
 source flow/setup.tcl
 source flow/libraries.tcl
 
@@ -30,6 +30,9 @@ worst replay_busy -from [get_cells u_core.u_replay.*] -to [get_cells u_core.u_di
 worst diversity_weights -to [get_pins {u_core.u_diversity.result_w_b*/D}]
 worst diversity_strong -to [get_pins {u_core.u_diversity.strong_m*/D}]
 worst diversity_weak -to [get_pins {u_core.u_diversity.weak_m*/D}]
-worst coefficient_column_3 -to [get_pins {u_core.u_array.column?3?.*/D}]
-worst lane_column_3 -from [get_cells {u_core.u_array.column?3?.*}]
+
+# The last lane column, one for every two lanes (column 3 of eight lanes)
+set last_column [expr {$lanes / 2 - 1}]
+worst coefficient_column_$last_column -to [get_pins "u_core.u_array.column?$last_column?.*/D"]
+worst lane_column_$last_column -from [get_cells "u_core.u_array.column?$last_column?.*"]
 report_checks -path_delay max -group_path_count 3 -format end
