@@ -83,10 +83,10 @@ $(BUILD)/4_1_leaves.odb: $(BUILD)/4_1_cts.odb $(BUILD)/leaves.key
 endif
 
 # Place the spare clusters and the revision ties on the repaired tree, in filler space that is taken out again before
-# routing, since route.tcl reads 4_cts.odb. Release 2.0 then moves the spare leaves that landed under a balancing
-# delay cell, whose subtree they slow.
+# routing, since route.tcl reads 4_cts.odb. Then move the spare leaves that landed under a balancing delay cell,
+# whose subtree they slow.
 ifneq ($(ONE_PASS),)
-SPARE_LEAVES_TCL := $(if $(filter rel2,$(PART)),flow/rel2/spare_leaves.tcl flow/eco2/clock_net.tcl,)
+SPARE_LEAVES_TCL := flow/rel2/spare_leaves.tcl flow/eco2/clock_net.tcl
 $(call stage_key,reset_tree,flow/setup.tcl flow/lanes8/reset_tree.tcl $(SDC),)
 $(call stage_key,spares,flow/setup.tcl flow/libraries.tcl flow/lanes8/spares_fill.tcl flow/eco1/place.tcl \
 	flow/eco1/spares.tcl flow/lanes8/spares_clock.tcl flow/lanes8/spares_unfill.tcl $(SPARE_LEAVES_TCL) $(SDC),)
