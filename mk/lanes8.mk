@@ -14,8 +14,7 @@ LANES8_CHECK_VARS := PART=lanes8 LANES=8 BUILD=$(LANES8) SIGNOFF_CONFIG=signoff/
 $(shell mkdir -p $(LANES8); key=$$(cat $(LANES8_SOURCES) | sha1sum | cut -c1-16); \
 	[ "$$(cat $(LANES8)/lanes8_src.key 2>/dev/null)" = "$$key" ] || echo "$$key" > $(LANES8)/lanes8_src.key)
 
-.PHONY: lanes8 lanes8-src lanes8-ci-flow lanes8-place-timing picture-lanes8 signoff-lanes8 own-checks-lanes8 \
-	views-lanes8
+.PHONY: lanes8 lanes8-src lanes8-ci-flow lanes8-place-timing picture-lanes8
 
 lanes8-src: $(LANES8)/src/design.json
 
@@ -35,7 +34,7 @@ lanes8-ci-flow: lanes8-src
 lanes8-place-timing: lanes8-src
 	$(LANES8_MAKE) $(LANES8)/3_place.odb
 	@for mode in func shift capture bist tap; do \
-		MODE=$$mode BUILD=$(LANES8) $(OPENROAD) -log $(LANES8)/logs/3_timing_$$mode.log flow/lanes8/place_timing.tcl \
+		MODE=$$mode LANES=8 BUILD=$(LANES8) $(OPENROAD) -log $(LANES8)/logs/3_timing_$$mode.log flow/lanes8/place_timing.tcl \
 			> $(LANES8)/logs/3_timing_$$mode.out 2>&1 || { grep -E "^Error" $(LANES8)/logs/3_timing_$$mode.out; exit 1; }; \
 		grep -E "^place_timing:" $(LANES8)/logs/3_timing_$$mode.log; \
 	done
@@ -43,24 +42,3 @@ lanes8-place-timing: lanes8-src
 # Picture of the final layout for the run record
 picture-lanes8: lanes8
 	$$PYTHON_EXE scripts/layout_picture.py $(LANES8)/6_final.def runs/pdet_lanes8_routed.png
-
-# Judge the part beside its own checks, then build its hand-off views from the extraction that its sign-off timed
-signoff-lanes8: private SHELL := /bin/bash
-signoff-lanes8: lanes8
-	@mkdir -p build/own
-	signoff run signoff/pdet_lanes8.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/own/signoff_lanes8.log 2>&1 & pid=$$!; \
-	$(LANES8_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_POWER) > build/own/own_checks_lanes8_power.log 2>&1 & \
-		power_pid=$$!; \
-	$(LANES8_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_BEFORE_VIEWS); own=$$?; \
-	wait $$pid; verdict=$$?; cat build/own/signoff_lanes8.log; \
-	$(MAKE) --no-print-directory views $(LANES8_CHECK_VARS) 2>&1 | tee build/own/views_lanes8.log; views=$${PIPESTATUS[0]}; \
-	$(LANES8_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS_VIEWS); own_views=$$?; \
-	wait $$power_pid; power=$$?; cat build/own/own_checks_lanes8_power.log; \
-	echo "signoff-lanes8: pdet_lanes8 $$verdict, views $$views, own checks $$own, $$own_views and $$power (0 is a pass)"; \
-	[ $$verdict -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$own_views -eq 0 ] && [ $$power -eq 0 ]
-
-own-checks-lanes8: lanes8
-	$(LANES8_CHECK_VARS) bash scripts/own_checks.sh $(OWN_CHECKS)
-
-views-lanes8: lanes8
-	$(MAKE) --no-print-directory views $(LANES8_CHECK_VARS)

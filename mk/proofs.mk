@@ -1,12 +1,14 @@
 # Equivalence proofs of surviving mutants
 
 PROOFS ?= build/proofs
+PROOF_RTL ?= build/pdet_rel2/src/rtl
+export PROOF_RTL
 
 .PHONY: proofs proofs-fault
 
 # Decide each survivor and compare with its recorded verdict: the metric mutant differs on metric_busy (exit 1),
 # and the corr_seq mutant is equivalent (exit 0). Anything else, undecided above all, fails.
-proofs:
+proofs: rel2-src
 	@mkdir -p $(PROOFS); rm -f $(PROOFS)/verdicts.txt $(PROOFS)/*.exit $(PROOFS)/unexpected.txt; \
 	for proof in metric:metric_square_valid:1 corr_seq:corr_seq_tail_full:0; do \
 		module=$${proof%%:*}; rest=$${proof#*:}; mutant=$${rest%%:*}; expected=$${rest#*:}; \
@@ -22,7 +24,7 @@ proofs:
 	echo "proofs: PASS, metric_square_valid differs on metric_busy and corr_seq_tail_full is proved equivalent"
 
 # A mutant that changes sweep_skip must fail on each engine, and a proof cut short must stay undecided
-proofs-fault:
+proofs-fault: rel2-src
 	@mkdir -p $(PROOFS)/fault; \
 	for engine in bmc pdr kind; do \
 		{ ENGINES=$$engine PROOFS=$(PROOFS)/fault bash tests/proofs/prove.sh corr_seq corr_seq_skip_fault; \

@@ -51,47 +51,38 @@ signoff_step() {
 
 step vectors python3 model/gen_vectors.py --check
 step lanes8_vectors python3 model/gen_vectors.py --lanes 8 --out tests/cases/lanes8 --check
-step eco1_sources make eco1-src
-step eco2_sources make eco2-src
-step eco3_sources make eco3-src
+step rel2_sources make rel2-src
 step lanes8_sources make lanes8-src
 
-# Judge the five configurations side by side, since their mutant runs take most of the time, with three jobs each
-# for the 15 cores of the CI machine at THREADS=8. Both parts are placed, and the bench faults built, beside them.
-jobs=$(( threads > 2 ? threads * 3 / 8 : 1 ))
+# Judge both parts side by side, since their mutant runs take most of the time, with four jobs each for the 15
+# cores of the CI machine at THREADS=8. Both parts are placed, and the bench faults built, beside them.
+jobs=$(( threads > 2 ? threads / 2 : 1 ))
 flow_threads=$(( threads > 2 ? threads * 3 / 8 : 1 ))
-begin_step flow make ci-flow THREADS="$flow_threads"
+begin_step rel2_flow make rel2-ci-flow THREADS="$flow_threads"
 begin_step lanes8_flow make lanes8-ci-flow THREADS="$flow_threads"
-begin_step function signoff_step run signoff/pdet.toml --only "$function_checks" --out build/ci/function -j "$jobs"
-begin_step eco1_function signoff_step run signoff/pdet_eco1.toml --only design,bench,coverage,mutants \
-  --out build/ci/eco1_function -j "$jobs"
-begin_step eco2_function signoff_step run signoff/pdet_eco2.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/eco2_function -j "$jobs"
-begin_step eco3_function signoff_step run signoff/pdet_eco3.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/eco3_function -j "$jobs"
-begin_step lanes8_function signoff_step run signoff/pdet_lanes8.toml --only lock,design,bench,coverage,mutants \
+begin_step rel2_function signoff_step run signoff/pdet_rel2.toml --only "$function_checks" \
+  --out build/ci/rel2_function -j "$jobs"
+begin_step lanes8_function signoff_step run signoff/pdet_lanes8.toml --only "$function_checks" \
   --out build/ci/lanes8_function -j "$jobs"
 begin_step bench_coef_fault make bench-coef-fault
 begin_step bench_march_edge_fault make bench-march-edge-fault
-for name in function eco1_function eco2_function eco3_function lanes8_function bench_coef_fault \
-  bench_march_edge_fault flow lanes8_flow; do
+begin_step bench_release2_fault make bench-release2-fault
+for name in rel2_function lanes8_function bench_coef_fault bench_march_edge_fault bench_release2_fault rel2_flow \
+  lanes8_flow; do
   end_step "$name"
 done
 
-step early signoff_step run signoff/pdet.toml --early build/pdet/3_place.odb --out build/ci/early -j "$threads"
-step floorplan make check-floorplan THREADS="$threads"
-step floorplan_fault make check-floorplan-fault THREADS="$threads"
-step pad_map make check-pad-map THREADS="$threads"
-step pad_map_fault make check-pad-map-fault THREADS="$threads"
+step rel2_early signoff_step run signoff/pdet_rel2.toml --early build/pdet_rel2/3_place.odb --out build/ci/rel2_early \
+  -j "$threads"
+step rel2_pad_map make check-pad-map check-pad-map-fault PART=rel2 LANES=6 BUILD=build/pdet_rel2 THREADS="$threads"
 step lanes8_early signoff_step run signoff/pdet_lanes8.toml --early build/pdet_lanes8/3_place.odb \
   --out build/ci/lanes8_early -j "$threads"
 step lanes8_pad_map make check-pad-map check-pad-map-fault PART=lanes8 LANES=8 BUILD=build/pdet_lanes8 \
   THREADS="$threads"
 
 # Show the verdicts
-grep -h "^SIGNOFF" build/ci/function.log build/ci/eco1_function.log build/ci/eco2_function.log \
-  build/ci/eco3_function.log build/ci/early.log build/ci/lanes8_function.log build/ci/lanes8_early.log \
-  2>/dev/null || true
+grep -h "^SIGNOFF" build/ci/rel2_function.log build/ci/lanes8_function.log build/ci/rel2_early.log \
+  build/ci/lanes8_early.log 2>/dev/null || true
 [ -z "$failures" ] || echo "ci: failed steps:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
