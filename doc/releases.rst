@@ -6,7 +6,8 @@ repository carries no tags, so each release is named by its commit. Release 1.0 
 RTL frozen at commit ffcdab9. Every later release is an ECO on the final database of the release before it, with its
 RTL and test changes as patches in ``eco/`` that make applies to a copy of the sources, and a configuration of its
 own with the same locked limits, a ``[frozen]`` table and its own goals. The frozen design's RTL, constraints and
-flow scripts stay as they are, so ``make`` still builds release 1.0's database. A chip tells you its release in the
+flow scripts stay as they are, so ``make`` still builds release 1.0's database. The make rules of the ECOs are kept in
+``eco/mk/`` and run at commit 5bfe32f. Release 2.0 is a new layout of both parts by one flow. A chip tells you its release in the
 version bits of its IDCODE (:doc:`interface`, Test access port).
 
 .. list-table::
@@ -64,6 +65,23 @@ version bits of its IDCODE (:doc:`interface`, Test access port).
 No release is signed off, since only ``SIGNOFF PASS`` is. A release run allows nothing open, so ``signoff run
 --release`` cannot pass while the tool rows below stand. It ended ``SIGNOFF FAIL`` on the routing row alone on
 release 1.0 (run 13) and was not run on releases 1.1 to 1.3.
+
+Release 2.0
+-----------
+
+Release 2.0 repairs six faults in the logic of both parts, found against the specification and the interface on
+release 1.3 and on version 1 of part 0x5048: the rounding and the shift of a sample took ``OUT_SHIFT`` four cycles
+apart, the trailing capture of a one-word read overwrote a counter's shadow, a window stayed open after an ADC stop or
+with ``SEARCH_EN`` at 0 and committed across the gap, the replay start used the ``LEAD_IN`` of the commit rather than
+the one that judged the window's first sweep, and the TAP changed its instruction, modes and march start on the
+rising TCK edge that leaves a state rather than on the falling edge in it. ``release2/rtl.patch`` holds the repairs and
+sets version 5 (IDCODE 0x55044001), ``release2/test.patch`` the bench cases, and ``part/lanes8/`` now applies on top
+of them with version 2 (0x25048001). Each case fails on release 1.3's RTL (``make bench-release2-fault``).
+
+Both parts are laid out anew by the one-pass flow of the eight-lane part, which places the spare cells and revision
+ties within the flow: ``make rel2`` on the six-lane floorplan of release 1.0 (``signoff/pdet_rel2.toml``) and ``make
+lanes8`` on the part's own (``signoff/pdet_lanes8.toml``). Neither layout has been run to the end yet, so release 2.0
+has no commit, run or verdict in the table.
 
 Release 1.0
 -----------

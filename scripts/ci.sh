@@ -54,9 +54,9 @@ step lanes8_vectors python3 model/gen_vectors.py --lanes 8 --out tests/cases/lan
 step rel2_sources make rel2-src
 step lanes8_sources make lanes8-src
 
-# Judge both parts side by side, since their mutant runs take most of the time, with four jobs each for the 15
+# Judge both parts side by side, since their mutant runs take most of the time, with five jobs each for the 15
 # cores of the CI machine at THREADS=8. Both parts are placed, and the bench faults built, beside them.
-jobs=$(( threads > 2 ? threads / 2 : 1 ))
+jobs=$(( threads > 2 ? threads * 5 / 8 : 1 ))
 flow_threads=$(( threads > 2 ? threads * 3 / 8 : 1 ))
 begin_step rel2_flow make rel2-ci-flow THREADS="$flow_threads"
 begin_step lanes8_flow make lanes8-ci-flow THREADS="$flow_threads"
