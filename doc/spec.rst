@@ -648,7 +648,9 @@ consecutive cycles.
 The 35 ns MISO figure of :doc:`interface` rests on the slave's own timing, not on this exception. A falling SCLK
 reaches the first synchronizer stage within 1.9 ns (slow falling edge of the input pad), is sampled there by 10.9 ns,
 passes the second stage by 19.6 ns, and the MISO register must load on the next edge, by 28.3 ns. The output path
-then has 6.7 ns, and the timing report must show it under that figure (4.65 ns expected). The output enable of
+then has 6.7 ns, and the timing report must show it under that figure (4.65 ns expected). ``make check-miso-path``
+reports the path from the mean clock arrival through the MISO register to the ``spi_miso`` pin at each corner on the
+final layout and fails over 6.7 ns. The output enable of
 ``spi_miso`` must come straight from the second synchronizer stage of ``spi_cs_n``. The pad is then off 21.5 ns after
 ``spi_cs_n`` rises, inside the 30 ns of :doc:`interface`, whereas one more register would take 30.1 ns.
 

@@ -159,7 +159,9 @@ Capture works as follows:
 
 The ``scan_en`` net reaches every scan flop and the test enable of all five clock gates, and its change is timed
 only at the shift rate. Keep the shift timing around every change of ``adc_frame``, as in the steps above: change it
-10 ns to 20 ns after a rising edge, and give the next rising edge no sooner than 40 ns after that one. The gates are
+10 ns to 20 ns after a rising edge, and give the next rising edge no sooner than 40 ns after that one. The shift and
+capture constraints hold ``scan_en`` by case analysis, so ``make check-scan-enable`` times this path on the final
+layout instead, from the ``adc_frame`` pad to every SE and TE pin at each corner, against that window. The gates are
 open whenever ``scan_en`` is high. During capture each gate follows its own functional enable, which the pattern
 sets.
 

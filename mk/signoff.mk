@@ -3,11 +3,13 @@
 OWN_CHECKS := sims sims-fault check-layout idle-power idle-power-fault idle-power-view-fault check-fill-density \
 	check-fill-density-fault \
 	check-fill-timing check-fill-timing-fault \
-	views-check views-check-fault
+	views-check views-check-fault check-scan-enable check-scan-enable-fault check-miso-path check-miso-path-fault
 OWN_CHECKS_POWER := $(filter idle-power%,$(OWN_CHECKS))
 OWN_CHECKS_LAYOUT := $(filter-out idle-power%,$(OWN_CHECKS))
-OWN_CHECKS_VIEWS := $(filter views%,$(OWN_CHECKS_LAYOUT))
-OWN_CHECKS_BEFORE_VIEWS := $(filter-out views%,$(OWN_CHECKS_LAYOUT))
+
+# The views and the scan-enable and MISO checks read the extraction of the sign-off, so they run after it
+OWN_CHECKS_VIEWS := $(filter views% check-scan-enable% check-miso-path%,$(OWN_CHECKS_LAYOUT))
+OWN_CHECKS_BEFORE_VIEWS := $(filter-out $(OWN_CHECKS_VIEWS),$(OWN_CHECKS_LAYOUT))
 
 REL2_CHECK_VARS := PART=rel2 LANES=6 BUILD=$(REL2) SIGNOFF_CONFIG=signoff/pdet_rel2.toml \
 	SIGNOFF_OUT=build/signoff/pdet_rel2 SIM_SRC=$(REL2)/src/tests/sims DESIGN_JSON=$(REL2)/src/design.json
