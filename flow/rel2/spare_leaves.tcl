@@ -128,8 +128,12 @@ proc subtree_arrival {net} {
     set latest 0.0
     foreach load [loads $net] {
         set inst [$load getInst]
-        if {[regexp {^(clkbuf_|clk_split_)} [$inst getName]]} {
-            set latest [expr {max($latest, [arrival [get_pins [$inst getName]/X]])}]
+        if {![regexp {^(clkbuf_|clk_split_)} [$inst getName]]} {
+            continue
+        }
+        set time [arrival [get_pins [$inst getName]/X]]
+        if {$time ne ""} {
+            set latest [expr {max($latest, $time)}]
         }
     }
     return $latest
@@ -172,7 +176,14 @@ foreach leaf $stuck {
         $pin connect $net
         estimate_parasitics -placement
         sta::find_timing_cmd 0
-        set gap [expr {abs([arrival [get_pins [$leaf getName]/X]] - $reference)}]
+
+        # Skip a net of another clock's tree, where core_clk has no arrival
+        set time [arrival [get_pins [$leaf getName]/X]]
+        if {$time eq ""} {
+            $pin disconnect
+            continue
+        }
+        set gap [expr {abs($time - $reference)}]
         if {$gap < $chosen_gap && [net_fits $net] && [net_fits $leaf_net]} {
             set chosen [list $net $distance]
             set chosen_gap $gap
