@@ -32,12 +32,14 @@ grep -E "^fill_timing:" "$out/fill_timing.log"
 
 # Extract the filled copy and the database itself with the sign-off's own extraction. Grounded fill adds capacitance,
 # which bounds setup at the slow corner, while hold at the fast corner is judged without it, as the sign-off does.
+# The two runs share the threads, since each also times every mode and corner.
 echo "fill_extract: extracting ${from}_fill.odb and $from.odb"
+jobs=$(( threads > 1 ? threads / 2 : 1 ))
 signoff run signoff/pdet.toml --only parasitics -D build="$build" -D final="${from}_fill" --out "$out/signoff" \
-  -j "$threads" > "$out/signoff.log" 2>&1 &
+  -j "$jobs" > "$out/signoff.log" 2>&1 &
 filled=$!
 signoff run signoff/pdet.toml --only parasitics -D build="$build" -D final="$from" --out "$out/plain" \
-  -j "$threads" > "$out/plain.log" 2>&1 &
+  -j "$jobs" > "$out/plain.log" 2>&1 &
 plain=$!
 wait $filled
 wait $plain
