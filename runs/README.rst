@@ -212,6 +212,26 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - 0
      - 854,521
      - :doc:`lanes8_closure`
+   * - 19
+     - release 1.3 with IDCODE version 5, LANES 6 (``pdet_rel2``)
+     - trial of the one-pass flow on the six-lane floorplan, through three ECO rounds
+     - -0.303 at global route, +0.063 after the func round (fill grounded)
+     - 0.00
+     - +0.024
+     - 0
+     - 0 router markers
+     - \-
+     - :doc:`release_2_0`
+   * - 20
+     - release 2.0, LANES 6 and 8
+     - release runs of both parts, started, not finished at this record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release_2_0`
 
 Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode. The slack
 of runs 8 to 18 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.

@@ -1,4 +1,4 @@
-# Spare leaves off the delay cells
+# Spare leaves off the delay cells and into the logic's clock range
 
 # A spare cluster far from any leaf with room gets a buf_16 leaf of its own on a net above the leaves, and that net
 # can be the output of a balancing delay cell. The delay cell, a buf_1 sized for one leaf, then drives the buf_16
@@ -223,4 +223,112 @@ foreach leaf $stuck {
 }
 estimate_parasitics -placement
 puts "spare_leaves: $moved moved and $resized taken down of [llength $stuck], [llength $kept] left as they were; after, [tree_figures]"
+
+# Latest core_clk arrival at the clock pins on a net, in ns, or an empty string
+proc pins_arrival {net} {
+    set latest ""
+    foreach load [loads $net] {
+        set time [arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+        if {$time ne ""} {
+            set latest [expr {$latest eq "" ? $time : max($latest, $time)}]
+        }
+    }
+    return $latest
+}
+
+# Range and mean of the arrival at the clock pins of the logic, spare cells aside
+sta::find_timing_cmd 0
+set logic_times {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[string match spare_c* [get_full_name $pin]]} {
+        continue
+    }
+    set time [arrival $pin]
+    if {$time ne ""} {
+        lappend logic_times $time
+    }
+}
+set earliest [tcl::mathfunc::min {*}$logic_times]
+set latest [tcl::mathfunc::max {*}$logic_times]
+set mean [expr {[tcl::mathop::+ {*}$logic_times] / [llength $logic_times]}]
+puts [format "spare_leaves: the logic's clock pins from %.4f to %.4f ns, mean %.4f ns" $earliest $latest $mean]
+
+# A spare leaf whose cells the clock reaches outside that range widens the skew for no path, since its cells drive
+# nothing yet. Move it to the net above the leaves, among the eight nearest, that brings its cells nearest the range,
+# and among those inside it nearest the mean, within the slew and load limits.
+proc outside {time} {
+    global earliest latest
+    expr {max(0.0, $earliest - $time, $time - $latest)}
+}
+set outliers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_c\d+_(clock|leaf)$} [$inst getName]]} {
+        continue
+    }
+    set time [pins_arrival [[$inst findITerm X] getNet]]
+    if {$time ne "" && ($time < $earliest || $time > $latest)} {
+        lappend outliers $inst
+    }
+}
+puts "spare_leaves: [llength $outliers] spare leaves whose cells the clock reaches outside that range"
+set placed 0
+set left {}
+foreach leaf $outliers {
+    set pin [$leaf findITerm A]
+    set old [$pin getNet]
+    set leaf_net [[$leaf findITerm X] getNet]
+    set held [$leaf isDoNotTouch]
+    set before [pins_arrival $leaf_net]
+    $leaf setDoNotTouch 0
+    $pin disconnect
+
+    lassign [center $leaf] x y
+    set candidates {}
+    foreach net $uppers {
+        if {$net eq $old || [llength [loads $net]] >= 8} {
+            continue
+        }
+        set best 1e30
+        foreach iterm [$net getITerms] {
+            lassign [center [$iterm getInst]] px py
+            set best [expr {min($best, (abs($px - $x) + abs($py - $y)) / double($dbu))}]
+        }
+        lappend candidates [list $best $net]
+    }
+    set chosen ""
+    set chosen_score [list [outside $before] 1e30]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+        lassign $candidate distance net
+        $pin connect $net
+        estimate_parasitics -placement
+        sta::find_timing_cmd 0
+        set time [pins_arrival $leaf_net]
+        set fits [expr {$time ne "" && [net_fits $net] && [net_fits $leaf_net]}]
+        $pin disconnect
+        if {!$fits} {
+            continue
+        }
+        set score [list [outside $time] [expr {abs($time - $mean)}]]
+        if {[lindex $score 0] < [lindex $chosen_score 0] - 1e-6 || ([lindex $score 0] < 1e-6 &&
+                [lindex $chosen_score 0] < 1e-6 && [lindex $score 1] < [lindex $chosen_score 1])} {
+            set chosen [list $net $distance $time]
+            set chosen_score $score
+        }
+    }
+    if {$chosen eq ""} {
+        $pin connect $old
+        lappend left [$leaf getName]
+        puts [format "spare_leaves: %s stays on %s, its cells at %.3f ns, no net nearby brings them nearer the range" \
+            [$leaf getName] [$old getName] $before]
+    } else {
+        lassign $chosen net distance time
+        $pin connect $net
+        incr placed
+        puts [format "spare_leaves: %s from %s to %s at %.1f um, its cells from %.3f to %.3f ns" [$leaf getName] \
+            [$old getName] [$net getName] $distance $before $time]
+    }
+    $leaf setDoNotTouch $held
+}
+estimate_parasitics -placement
+puts "spare_leaves: $placed of [llength $outliers] moved nearer the range, [llength $left] left; after, [tree_figures]"
 write_db $::env(TO_DB)

@@ -1,0 +1,143 @@
+Release 2.0: repairs and the one-pass flow for both parts
+=========================================================
+
+Release 2.0 repairs six faults of the logic, which hold for both parts, and lays both parts out again by one flow.
+This record covers the repairs and their bench cases, a trial of the one-pass flow on the six-lane floorplan (run
+19) and the start of the release runs of both parts (run 20). Figures before routing rest on placement parasitics
+and are estimates.
+
+Repairs and bench cases
+-----------------------
+
+The repairs are ``release2/rtl.patch`` on release 1.3's sources, with IDCODE version 5 (0x55044001), and the eight-lane
+part's patches now apply on top of them with version 2 (0x25048001). Synthesis at LANES = 6 gives 40,989 cells, of
+which 4,656 flops (41,135 and 4,595 for release 1.3). The extra flops carry ``LEAD_IN`` with each queued sample and
+sweep, and hold the ``OUT_SHIFT`` of the sample in the combiner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Cause
+     - Repair
+   * - ``OUT_SHIFT`` written during a replay
+     - The combiner formed the rounding constant from the live register at the first product and shifted by it four
+       cycles later.
+     - One register takes ``OUT_SHIFT`` when the combiner starts a sample, and both uses read it.
+   * - One-word read of a counter's low half across a carry
+     - The slave issues a read capture at the command byte and again at bit 0 of each data word, and every capture
+       of a low half copied the shadow, the trailing one of a one-word frame too.
+     - Only the capture at the command byte copies the shadow.
+   * - Window open after an ADC stop
+     - Diversity saw only the one-cycle stop pulse, so a sweep queued at the stop opened a window that nothing
+       closed until the restart.
+     - The window halts on the ``stream_stopped`` level, and the stop pulse makes every sweep before its cycle 3
+       not full.
+   * - Window open while ``SEARCH_EN`` is 0
+     - Diversity had no notion of search being off.
+     - ``SEARCH_EN`` at 0 halts the window as a stop does.
+   * - ``LEAD_IN`` raised inside a window
+     - The start was computed at the commit with the live ``LEAD_IN``.
+     - Each sample carries the ``LEAD_IN`` that judged it full, and the window keeps its first sweep's.
+   * - TAP reset and instruction with TCK stopped
+     - The instruction, the modes and the march start changed on the rising TCK edge that leaves Test-Logic-Reset,
+       Update-IR or Update-DR.
+     - They change on the falling edge in those states.
+
+The test patch adds cases to the ``review``, ``regs`` and ``tap`` runs. ``make bench-release2-fault`` builds the
+release 2.0 bench twice, once on release 1.3's versions of the nine repaired files, and requires each of ten named
+checks to fail there and the three runs to pass on release 2.0:
+
+.. code-block:: none
+
+   bench_release2_fault:   caught in review: OUT_SHIFT written during replay [0-9]: packet
+   bench_release2_fault:   caught in regs: CNT_STORED read as one word of its low half, then its high half, across the carry
+   bench_release2_fault:   caught in review: ADC stop with the detecting sweep queued, WATCH 12: STATUS
+   bench_release2_fault:   caught in review: restart after the stop with the last sweep of a window queued: a commit replaying
+   bench_release2_fault:   caught in review: SEARCH_EN cleared inside the window, WATCH 30: STATUS while SEARCH_EN is 0
+   bench_release2_fault:   caught in review: LEAD_IN raised from 0 to 60 inside the window after a receiver reset: DET_START
+   bench_release2_fault:   caught in tap: TMS reset from Shift-DR under instruction 0100, TCK stopped: STATUS 20 core cycles
+   bench_release2_fault:   caught in tap: BIST_CTRL with TCK stopped in Update-IR: STATUS 20 core cycles
+   bench_release2_fault:   caught in tap: march started with TCK stopped in Update-DR
+   bench_release2_fault:   caught in tap: TMS reset from Shift-DR under SCAN, TCK stopped
+   bench_release2_fault: PASS, the review, regs and tap runs pass on release 2.0 and catch all 10 cases on release 1.3's RTL (274 s)
+
+``signoff run --only design,bench,coverage,mutants`` on the sources of each part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Part 0x5044
+     - Part 0x5048
+   * - design
+     - 14 of 14
+     - 14 of 14
+   * - bench, 12 runs and 3 white-box runs
+     - 17 of 17 items, ``bench_search_permille`` 1,000
+     - 17 of 17 items, 1,000
+   * - coverage, lines and branches
+     - 98.1%, 97.7%
+     - 98.6%, 98.2%
+   * - mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+The control survivor in both parts is the ``corr_seq`` mutant that holds ``tail_full`` at 0 after a start, proved
+equivalent on release 1.3. ``make proofs`` now reads release 2.0's RTL, whose queue also clears ``tail_full`` on a
+stop. bmc found no difference in 118 steps before its 900 s time-out, and pdr proved the mutant equivalent in 405 s.
+The metric mutant still differs on ``metric_busy`` at step 2, as recorded.
+
+The one-pass flow on the six-lane floorplan (run 19)
+----------------------------------------------------
+
+``make rel2 THREADS=6`` ran the eight-lane part's stages on the six-lane floorplan, on release 1.3's logic with
+version 5, to find what the six-lane part needs before the repairs were in. Its stage figures, slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Result
+   * - place
+     - 4,530 flops in 8 chains (567, 567, 566 x6), func -0.025 ns on an ideal clock (estimate), 57% utilization
+   * - cts and leaves
+     - 4,452 sinks, insertion 2.919 ns, skew 0.306 ns, clock-pin slew 0.120 ns (estimate)
+   * - repairs
+     - func -0.036 ns (the TAP reset bound), capture -0.018 ns, shift +11.09 ns, tap +23.00 ns
+   * - spares
+     - stopped at cluster c70 in the channel between ``u_pkt_b0`` and ``u_pkt_b1``, where no tree net had room
+   * - spares, again
+     - 89 clusters, 1,155 cells (2.43%), 99.95% of cells within 120 um, c70 and c71 sharing a net
+   * - spare leaves
+     - 9 spare leaves moved off balancing delay cells, skew 0.584 to 0.426 ns (estimate)
+   * - route
+     - no overflow (Metal2 30.5%, Metal3 30.2%), setup -0.303 ns at global route, 0 markers, 11 antenna nets
+       mended to 0, 71 minutes at 6 threads beside other runs, 16.7 GB
+   * - ECO round func
+     - setup -0.029 to +0.063 ns, hold -0.034 to +0.054 ns, 303 SRAM outputs buffered, 1,644 nets routed again
+       (11 minutes of extraction and 25 of repair)
+   * - ECO rounds capture and bist
+     - +0.065 ns setup and +0.024 ns hold in each, met, nothing changed
+
+The run was stopped in the shift round's extraction, since its logic is not release 2.0's and the release runs below
+needed the cores. Its stages took 6 minutes to place, 4 for the tree and leaves, 4 for the repairs and 11 for the
+spares and spare leaves, at 6 threads.
+
+Two flow changes came out of it. ``flow/eco1/spares.tcl`` lets a cluster share a tree net with an earlier one,
+within the fanout of 8, where every net on its side of the macros is taken. A new stage,
+``flow/rel2/spare_leaves.tcl``, moves each spare leaf that landed under a balancing delay cell (a ``sg13g2_buf_1``
+sized for one leaf) to an upper net of the tree whose arrival is within 0.15 ns, because such a leaf slowed the
+delay cell's subtree by up to 0.2 ns. Both apply to both parts.
+
+Release runs (run 20)
+---------------------
+
+RUN20_PROGRESS
+
+What failed or went unchecked
+-----------------------------
+
+RUN20_OPEN
