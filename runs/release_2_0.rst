@@ -135,7 +135,52 @@ delay cell's subtree by up to 0.2 ns. Both apply to both parts.
 Release runs (run 20)
 ---------------------
 
-RUN20_PROGRESS
+The release runs build both parts of release 2.0 from a clean clone in ``/work/rel20`` with its build folder on an
+empty cache folder, ``make lanes8 THREADS=6`` and ``make rel2 THREADS=6`` side by side, each under ``/usr/bin/time
+-v``. Synthesis to the TAP reset tree ran at commit adedffa. The six-lane run then stopped in the spare-leaf stage on a
+net of another clock's tree, and the stage was mended (commit 4e12108). Its second pass, which takes the spare leaves
+into the range of the logic's clock pins, followed at 806c0a4, and both parts were started again from the spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Stage, slow corner
+     - Part 0x5044 (``build/pdet_rel2``)
+     - Part 0x5048 (``build/pdet_lanes8``)
+   * - synthesis
+     - 40,989 cells, 4,656 flops, 558,504 um2
+     - 46,180 cells, 5,089 flops, 625,089 um2
+   * - placement, ideal clock
+     - core_clk +0.001 ns, out_clk +5.37 ns, tap_tck +25.25 ns
+     - core_clk +0.005 ns, out_clk +5.45 ns, tap_tck +25.33 ns
+   * - tree and leaves (estimate)
+     - 4,513 sinks, insertion 2.923 ns, skew 0.296 ns, clock-pin slew 0.119 ns
+     - 4,946 sinks, insertion 3.097 ns, skew 0.316 ns, clock-pin slew 0.120 ns
+   * - repairs, func and capture setup (estimate)
+     - -0.034 ns and -0.019 ns, hold +0.050 ns
+     - -0.180 ns and -0.226 ns, hold +0.045 ns
+   * - TAP reset tree (estimate)
+     - 66 sinks in 9 groups, -0.040 to +0.090 ns
+     - 66 sinks in 9 groups, -0.204 to -0.068 ns
+   * - spares
+     - 1,169 cells (2.47%) in 90 clusters, 99.79% of cells within 120 um, c77 sharing a net
+     - 1,247 cells (2.35%) in 96 clusters, 99.88% within 120 um, c75 and c77 sharing a net
+   * - spare leaves (estimate)
+     - 5 moved off delay cells, 1 into the range, skew 0.733 to 0.333 ns
+     - 7 of 8 moved off delay cells, 3 of 4 into the range, skew 1.157 to 0.458 ns
+   * - scan enable and MISO (estimate)
+     - +15.60 / +8.75 ns, 4.68 ns (limit 6.7 ns)
+     - +15.63 / +9.18 ns, 4.75 ns
+
+In the eight-lane part the spare placement gave cluster c37 a leaf on a net near the root of the register tree, so
+its flop was clocked at 2.127 ns against 2.780 ns for the earliest flop of the logic, and spares on delay cells and on
+crowded leaves reached 3.238 ns. The skew over every sink read 1.157 ns, against the 0.6 ns of the clock-tree check.
+The second pass of the spare-leaf stage moves a spare leaf whose cells lie outside the logic's range to the upper net
+among the eight nearest that brings them nearest it. c67 stays at 3.238 ns, 0.108 ns after the latest flop of the
+logic, since no net nearby brings it nearer within the slew and load limits.
+
+RUN20_STATE
 
 What failed or went unchecked
 -----------------------------

@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {
     if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
+
+    # Release held spare cells for the move, since the copy is only timed
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $trunk_net
     lappend moved [string map {\\ {}} [$inst getName]]/SCE
