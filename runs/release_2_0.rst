@@ -180,9 +180,24 @@ The second pass of the spare-leaf stage moves a spare leaf whose cells lie outsi
 among the eight nearest that brings them nearest it. c67 stays at 3.238 ns, 0.108 ns after the latest flop of the
 logic, since no net nearby brings it nearer within the slew and load limits.
 
-RUN20_STATE
+At this record both runs are routing, the six-lane part from 19:39 and the eight-lane part from 19:47.
+Every stage before routing is saved under a key of its inputs' content, so ``make rel2`` and ``make lanes8`` at this
+commit start again from routing on that build folder, and from synthesis on an empty one. The runs use 6 threads in
+every stage.
 
 What failed or went unchecked
 -----------------------------
 
-RUN20_OPEN
+* Neither layout of release 2.0 is finished, so it has no sign-off, no final netlist for the scan, BIST and
+  four-state reset simulations, no views, and no final figure for the scan-enable and MISO checks. The figures of run
+  20 above are estimates on placement parasitics.
+* The wall time and peak memory of the release runs are not yet known. Run 19's route took 71 minutes and 16.7 GB.
+* After the repairs the eight-lane part is 0.180 ns short in func and 0.226 ns in capture (estimate), which the ECO
+  rounds are to close, as they closed 0.264 ns in run 18.
+* Spare leaf c67 of the eight-lane part stays 0.108 ns after the latest flop of the logic.
+* The reference model (``model/pdet_model.py``) and the bench's reference take the registers as fixed during a
+  packet, so neither predicts a word formed across an ``OUT_SHIFT`` write. The cases check such words against the
+  formula for either value instead. The bench's reference leaves sweeps that are not full out of a window's count,
+  where the design counts them.
+* Not run: ``make signoff`` for release 2.0, ``make proofs-fault`` on release 2.0's RTL, the kit's stricter antenna
+  deck, floating fill, crosstalk.
