@@ -87,7 +87,9 @@ checks to fail there and the three runs to pass on release 2.0:
 The control survivor in both parts is the ``corr_seq`` mutant that holds ``tail_full`` at 0 after a start, proved
 equivalent on release 1.3. ``make proofs`` now reads release 2.0's RTL, whose queue also clears ``tail_full`` on a
 stop. bmc found no difference in 118 steps before its 900 s time-out, and pdr proved the mutant equivalent in 405 s.
-The metric mutant still differs on ``metric_busy`` at step 2, as recorded.
+The metric mutant still differs on ``metric_busy`` at step 2, as recorded. The proof's own faults hold on release 2.0's
+RTL (the steps of ``make proofs-fault``, run by hand on the same RTL): each of bmc, pdr and kind finds the changed
+``sweep_skip`` at step 4, and a proof cut off after 5 s stays undecided.
 
 The one-pass flow on the six-lane floorplan (run 19)
 ----------------------------------------------------
@@ -199,5 +201,4 @@ What failed or went unchecked
   packet, so neither predicts a word formed across an ``OUT_SHIFT`` write. The cases check such words against the
   formula for either value instead. The bench's reference leaves sweeps that are not full out of a window's count,
   where the design counts them.
-* Not run: ``make signoff`` for release 2.0, ``make proofs-fault`` on release 2.0's RTL, the kit's stricter antenna
-  deck, floating fill, crosstalk.
+* Not run: ``make signoff`` for release 2.0, the kit's stricter antenna deck, floating fill, crosstalk.
