@@ -6,8 +6,8 @@ registers, the output bus and the test access port. Timing of the pads against t
 :doc:`spec` under I/O budgets.
 
 Two parts share these pins and registers. Part 0x5044 has six correlator lanes. Part 0x5048, ``pdet_lanes8``, has the
-logic of release 1.3 of part 0x5044 with eight lanes, so at the pins it differs from that release only in the number
-of hypotheses per sample and in what ``ID``, ``CONFIG`` and IDCODE read (see Test access port). Where this document
+logic of release 2.0 of part 0x5044 with eight lanes (its version 1 had that of release 1.3), so at the pins it differs
+from the release of the same logic only in the number of hypotheses per sample and in what ``ID``, ``CONFIG`` and IDCODE read (see Test access port). Where this document
 gives an outcome by IDCODE version, it names the part as well.
 
 Ports

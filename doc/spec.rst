@@ -8,8 +8,8 @@ IHP SG13G2 as one flat level, ``pdet``, with the core module ``pdet_core`` insid
 in :doc:`interface`.
 
 The core has six correlator lanes (LANES = 6), so each branch tests three hypotheses per sample, and eight lanes are
-the full-size option. Eight lanes are built as a separate part, ``pdet_lanes8``, which has the logic of release 1.3
-and a layout of its own (see Eight-lane part). Measured figures name their run in the run table under ``runs/``. Run
+the full-size option. Eight lanes are built as a separate part, ``pdet_lanes8``, which has the logic of release 2.0
+(version 1 had that of release 1.3) and a layout of its own (see Eight-lane part). Measured figures name their run in the run table under ``runs/``. Run
 5 is the first synthesis and global placement with six lanes and the square core. Its timing rests on placement
 parasitics and its power figures on the typical corner, so those are estimates. Run 9 is the first layout of the
 frozen RTL that went through the full sign-off.
@@ -1604,10 +1604,11 @@ Eight-lane part
 ---------------
 
 The eight-lane part, ``pdet_lanes8``, is the same chip with LANES = 8, so each branch tests four hypotheses per
-sample instead of three. Its logic is that of release 1.3 (the frozen RTL with the patches of ``eco/eco1`` to
-``eco/eco3``) and one patch of its own, ``part/lanes8/rtl.patch``, which sets LANES to 8, the part number 0x5048 in
-``ID`` and IDCODE, and version 1 on the revision tie pairs, so that ``CONFIG`` reads 0x0008 and IDCODE 0x15048001
-(:doc:`interface`, Test access port). ``part/lanes8/apply.sh`` applies it after ``eco/eco3/apply.sh``. The lanes run
+sample instead of three. Its logic is that of release 2.0 (the frozen RTL with the patches of ``eco/eco1`` to
+``eco/eco3`` and ``release2/``) and one patch of its own, ``part/lanes8/rtl.patch``, which sets LANES to 8, the part
+number 0x5048 in ``ID`` and IDCODE, and version 2 on the revision tie pairs, so that ``CONFIG`` reads 0x0008 and
+IDCODE 0x25048001 (:doc:`interface`, Test access port). ``part/lanes8/apply.sh`` applies it after
+``release2/apply.sh``. Version 1 (IDCODE 0x15048001) had the logic of release 1.3. The lanes run
 the LANES = 8 schedule given under Lane schedule, and the decision latency stays at 7 cycles.
 
 The part is a new layout, not an ECO. ``make lanes8`` builds it in ``build/pdet_lanes8`` with the stage scripts of

@@ -147,8 +147,9 @@ closed to, measured from the rising ``core_clk`` edge at the pad.
 
 A bit applied before rising edge 1 reaches the end of a chain of L flops on edge L, so the strobe after edge L shows
 it on ``scan_out``. The lockup latches add no cycle. Because the chains are unloaded while the next pattern is
-loaded, a pattern takes as many shift cycles as the longest chain below, 567 cycles (22.7 us) on the six-lane part
-and 621 cycles (24.8 us) on the eight-lane part.
+loaded, a pattern takes as many shift cycles as the longest chain below: in release 2.0, 574 cycles (23.0 us) on
+the six-lane part and 628 cycles (25.1 us) on the eight-lane part; in releases 1.0 to 1.3, 567 cycles (22.7 us), and
+in version 1 of the eight-lane part 621 cycles (24.8 us).
 
 Capture works as follows:
 
@@ -174,11 +175,121 @@ can clock them with a short pulse, so apply a chip reset before functional use.
 Chains
 ~~~~~~
 
-On the six-lane part, the chains of run 13, the release run of release 1.0, as the flow reports them in
-``build/pdet/reports/scan_chains.txt``, are listed below. The later releases are changes to the layout of release 1.0
-and keep its chains. The first flop is the one next to the scan-in pad. To list every flop of a chain in order, follow
-the ``SCD`` pins back from the scan-out buffer ``u_core.u_scan_out_k`` to the pad. The report of the run you test is
-the reference, because a new placement reorders the chains.
+Each placement orders the chains anew, so they differ by part and by layout, and the report of the run you test is
+the reference. The flow writes it to ``reports/scan_chains.txt`` in the part's build folder (``build/pdet_rel2`` for
+release 2.0 of part 0x5044, ``build/pdet_lanes8`` for part 0x5048, ``build/pdet`` for release 1.0). Chain k runs
+from ``adc_data[k]`` to ``out_data[k]`` on every part and release. The first flop is the one next to the scan-in pad.
+To list every flop of a chain in order, follow the ``SCD`` pins back from the scan-out buffer ``u_core.u_scan_out_k``
+to the pad. The ECO rounds and the later releases 1.1 to 1.3 do not stitch again, so a layout keeps the chains of its
+placement.
+
+Release 2.0 of the six-lane part has 4,591 scan flops in eight chains with six lockup latches, as run 20 placed
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 9 38 38
+
+   * - Chain
+     - Flops
+     - Lockups
+     - First flop
+     - Last flop
+   * - 0
+     - 574
+     - 2
+     - ``u_capture.last_position[2]``
+     - ``u_capture.smp_a[13]``
+   * - 1
+     - 574
+     - 1
+     - ``u_capture.smp_a[5]``
+     - ``u_regs.coef_wr_data_reg[50]``
+   * - 2
+     - 574
+     - 1
+     - ``u_regs.coef_wr_data_reg[6]``
+     - ``u_array.column[1].u_lane_a.sample[12]``
+   * - 3
+     - 574
+     - 0
+     - ``u_array.column[0].u_lane_a.product_ii[9]``
+     - ``u_array.column[0].u_lane_b.product_iq[15]``
+   * - 4
+     - 574
+     - 1
+     - ``u_array.column[0].u_lane_b.acc_q[18]``
+     - ``u_metric.g_branch[0].best_m[20]``
+   * - 5
+     - 574
+     - 0
+     - ``u_metric.g_branch[0].best_m[19]``
+     - ``u_metric.g_branch[0].best_ci[4]``
+   * - 6
+     - 574
+     - 0
+     - ``u_metric.g_branch[1].best_oi[4]``
+     - ``u_metric.g_branch[1].power_i[4]``
+   * - 7
+     - 573
+     - 1
+     - ``u_metric.g_branch[1].square_q[8]``
+     - ``u_replay.u_pkt_a0.dout_reg[31]``
+
+Release 2.0 of the eight-lane part (version 2) has 5,024 scan flops in eight chains of 628 with six lockup latches,
+as run 20 placed them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 9 38 38
+
+   * - Chain
+     - Flops
+     - Lockups
+     - First flop
+     - Last flop
+   * - 0
+     - 628
+     - 2
+     - ``u_capture.word_ib[0]``
+     - ``u_capture.idle_count[2]``
+   * - 1
+     - 628
+     - 2
+     - ``u_capture.stream_stop``
+     - ``u_array.u_hist_a.dout_reg[17]``
+   * - 2
+     - 628
+     - 0
+     - ``u_array.u_hist_a.dout_reg[18]``
+     - ``u_array.column[3].u_lane_a.product_iq[8]``
+   * - 3
+     - 628
+     - 0
+     - ``u_array.column[3].u_lane_a.product_iq[5]``
+     - ``u_array.column[0].u_lane_b.coef[15]``
+   * - 4
+     - 628
+     - 0
+     - ``u_array.column[1].u_lane_b.sample[11]``
+     - ``u_array.column[2].u_lane_b.sum_im[8]``
+   * - 5
+     - 628
+     - 1
+     - ``u_array.column[2].u_lane_b.acc_q[7]``
+     - ``u_metric.g_branch[1].best_oq[12]``
+   * - 6
+     - 628
+     - 0
+     - ``u_metric.g_branch[1].best_oq[10]``
+     - ``u_diversity.weak_ratio[28]``
+   * - 7
+     - 628
+     - 1
+     - ``u_diversity.weak_ratio[26]``
+     - ``u_replay.u_pkt_a0.dout_reg[0]``
+
+Releases 1.0 to 1.3 of the six-lane part keep the chains of run 13, the release run of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -250,9 +361,8 @@ the reference, because a new placement reorders the chains.
 
 Instance names are under ``u_core`` and end in ``_reg`` in the netlist.
 
-The eight-lane part has 4,963 scan flops in eight chains on the same pads, with six lockup latches. The table gives
-them as run 17, the part's first pass, reported them in ``build/pdet_lanes8/reports/scan_chains.txt``. The part's
-closure pass keeps run 17's placement and scan stitching, so its chains are the same.
+Version 1 of the eight-lane part has 4,963 scan flops in eight chains with six lockup latches, as run 17, the
+part's first pass, placed them. Its closure pass, run 18, kept that placement and its chains.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +476,39 @@ The report ``build/pdet_lanes8/reports/spares.txt`` is written before the ``spar
 ``sg13g2_buf_8`` line counts only the spare buffers, and ``build/pdet_lanes8/logs/4_3_clock.log`` names each of these
 leaves. The coefficient fix of release 1.3 is synthesized logic on this part, so none of its spares is in use, and the
 gates that the change of release 1.1 left without load do not exist on it.
+
+Release 2.0 places the spare clusters of both parts by the eight-lane part's flow after the clock tree, with the
+same cell mix, names and rules, so the chains, which are stitched at placement, again leave the spare flops out. Run
+20 placed them as follows (``reports/spares.txt`` in each part's build folder):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cells, release 2.0 (run 20)
+     - Part 0x5044
+     - Part 0x5048
+   * - clusters
+     - 90
+     - 96
+   * - spare flops, ``sg13g2_sdfrbpq_1``
+     - 109
+     - 115
+   * - spare clock gates, ``sg13g2_slgcp_1``
+     - 90
+     - 96
+   * - spare combinational cells
+     - 970
+     - 1,036
+   * - clock leaf buffers that drive only spares, ``sg13g2_buf_16`` (``spare_cNN_clock``)
+     - 70
+     - 81
+   * - own leaves of a cluster, ``sg13g2_buf_8`` (``spare_cNN_leaf``)
+     - c11, c16 and c23
+     - c37, c41 and c52
+
+No spare is in use in release 2.0, and the revision code's eight tie cells are placed as on the earlier releases.
+Count the spare cells, both kinds of leaf and any ``clk_drive_`` buffer beside a spare flop as untested.
 
 Memory BIST
 -----------

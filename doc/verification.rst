@@ -85,19 +85,17 @@ for part 0x5048 with its own patches on top), whose bench expects IDCODE 0x55044
 cases and removes or loosens none, and the cases run inside existing runs, since the locked limits allow at most 12.
 The ``review`` run ends with ``OUT_SHIFT`` written eight times during each of two replays, each word checked against
 the formula for the old or the new value, and with windows that lose the sweeps that would close them (an ADC stop
-with the detecting or the last sweep still queued, ``SEARCH_EN`` cleared inside a window, ``LEAD_IN`` raised inside a
-window after a receiver reset). The ``regs`` run reads ``CNT_STORED`` as one word of its low half and then its high
+with the detecting or the last sweep still queued, ``SEARCH_EN`` cleared inside a window for 2,150 sample periods,
+longer than the packet ring, and ``LEAD_IN`` raised inside a window after a receiver reset). The ``regs`` run reads ``CNT_STORED`` as one word of its low half and then its high
 half across the carry of the 65,536th sample, after running the counter up with ``adc_clk`` at about 74 MHz. The
 ``tap`` run changes the instruction with TCK stopped low in Update-IR and after five TMS-high edges, and starts a
 march with TCK stopped in Update-DR, and its march-edge case now places its positions from the falling TCK edge in
 Update-DR. ``tb/README.rst`` in the patched copy describes each case. ``make bench-release2-fault`` builds that bench
 on release 1.3's versions of the repaired files and requires the ``review``, ``regs`` and ``tap`` runs to pass on
-release 2.0 and each of ten named checks to fail on release 1.3 (274 s), and CI runs it.
+release 2.0 and each of twelve named checks to fail on release 1.3, and CI runs it.
 
-The cases are narrower than the faults in four ways. The counter carry is run up at a rate the specification does not
-cover, and only ``CNT_STORED`` is read across a carry, with one-word frames alone. A ``SEARCH_EN`` pause lasts 40
-sample periods, not the 2,048 after which the packet ring is overwritten, so that case rests on ``STATUS.WATCH`` and
-``DET_PEAK``. Each ADC-stop case is run at one phase of ``adc_clk`` against ``core_clk`` and one ``WATCH`` value.
+The cases are narrower than the faults in three ways. The counter carry is run up at a rate the specification does
+not cover, and only ``CNT_STORED`` is read across a carry, with one-word frames alone. Each ADC-stop case is run at one phase of ``adc_clk`` against ``core_clk`` and one ``WATCH`` value.
 Test mode after a TMS reset is seen only through capture mode. The bench's reference leaves sweeps that are not full
 out of a window's count, where the design counts them, which differs only when ``LEAD_IN`` is raised inside a window,
 and no case compares the reference there.

@@ -46,8 +46,11 @@ sweep, and hold the ``OUT_SHIFT`` of the sample in the combiner.
      - They change on the falling edge in those states.
 
 The test patch adds cases to the ``review``, ``regs`` and ``tap`` runs. ``make bench-release2-fault`` builds the
-release 2.0 bench twice, once on release 1.3's versions of the nine repaired files, and requires each of ten named
-checks to fail there and the three runs to pass on release 2.0:
+release 2.0 bench twice, once on release 1.3's versions of the nine repaired files, and requires each of twelve named
+checks to fail there and the three runs to pass on release 2.0. The ``SEARCH_EN`` case first paused search for 40
+sample periods. It now pauses for 2,150, longer than the packet ring, as the fault was found, and two more checks
+catch release 1.3 there: ``DET_PEAK`` points at a sample stored in the pause, and the packet replays words stored
+2,048 samples after the window (360 s on a loaded machine):
 
 .. code-block:: none
 
@@ -56,12 +59,14 @@ checks to fail there and the three runs to pass on release 2.0:
    bench_release2_fault:   caught in review: ADC stop with the detecting sweep queued, WATCH 12: STATUS
    bench_release2_fault:   caught in review: restart after the stop with the last sweep of a window queued: a commit replaying
    bench_release2_fault:   caught in review: SEARCH_EN cleared inside the window, WATCH 30: STATUS while SEARCH_EN is 0
+   bench_release2_fault:   caught in review: SEARCH_EN cleared inside the window, WATCH 30: DET_PEAK [0-9]+ holds sample [0-9]+, stored in the pause
+   bench_release2_fault:   caught in review: SEARCH_EN cleared inside the window, WATCH 30: packet [0-9]+ word [0-9]+ replays sample
    bench_release2_fault:   caught in review: LEAD_IN raised from 0 to 60 inside the window after a receiver reset: DET_START
    bench_release2_fault:   caught in tap: TMS reset from Shift-DR under instruction 0100, TCK stopped: STATUS 20 core cycles
    bench_release2_fault:   caught in tap: BIST_CTRL with TCK stopped in Update-IR: STATUS 20 core cycles
    bench_release2_fault:   caught in tap: march started with TCK stopped in Update-DR
    bench_release2_fault:   caught in tap: TMS reset from Shift-DR under SCAN, TCK stopped
-   bench_release2_fault: PASS, the review, regs and tap runs pass on release 2.0 and catch all 10 cases on release 1.3's RTL (274 s)
+   bench_release2_fault: PASS, the review, regs and tap runs pass on release 2.0 and catch all 12 cases on release 1.3's RTL (360 s)
 
 ``signoff run --only design,bench,coverage,mutants`` on the sources of each part:
 

@@ -105,6 +105,8 @@ cases=(
     "review|ADC stop with the detecting sweep queued, WATCH 12: STATUS"
     "review|restart after the stop with the last sweep of a window queued: a commit replaying"
     "review|SEARCH_EN cleared inside the window, WATCH 30: STATUS while SEARCH_EN is 0"
+    "review|SEARCH_EN cleared inside the window, WATCH 30: DET_PEAK [0-9]+ holds sample [0-9]+, stored in the pause"
+    "review|SEARCH_EN cleared inside the window, WATCH 30: packet [0-9]+ word [0-9]+ replays sample"
     "review|LEAD_IN raised from 0 to 60 inside the window after a receiver reset: DET_START"
     "tap|TMS reset from Shift-DR under instruction 0100, TCK stopped: STATUS 20 core cycles"
     "tap|BIST_CTRL with TCK stopped in Update-IR: STATUS 20 core cycles"
