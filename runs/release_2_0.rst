@@ -68,7 +68,8 @@ catch release 1.3 there: ``DET_PEAK`` points at a sample stored in the pause, an
    bench_release2_fault:   caught in tap: TMS reset from Shift-DR under SCAN, TCK stopped
    bench_release2_fault: PASS, the review, regs and tap runs pass on release 2.0 and catch all 12 cases on release 1.3's RTL (360 s)
 
-``signoff run --only design,bench,coverage,mutants`` on the sources of each part:
+``signoff run --only design,bench,coverage,mutants`` on the sources of each part, as CI ran it on a clean clone of
+commit 335fa1c (15 passed, 0 failed, 1,843 s beside both layout runs):
 
 .. list-table::
    :header-rows: 1
@@ -83,11 +84,11 @@ catch release 1.3 there: ``DET_PEAK`` points at a sample stored in the pause, an
      - 17 of 17 items, ``bench_search_permille`` 1,000
      - 17 of 17 items, 1,000
    * - coverage, lines and branches
-     - 98.1%, 97.7%
-     - 98.6%, 98.2%
+     - 98.6%, 98.2% (98.1%, 97.7% without the white-box runs)
+     - the same
    * - mutants, all and control
-     - 30 of 30, 19 of 20
-     - 30 of 30, 19 of 20
+     - 30 of 30 (27 without the white-box runs, 2 more proved equivalent by the check), 19 of 20
+     - the same
 
 The control survivor in both parts is the ``corr_seq`` mutant that holds ``tail_full`` at 0 after a start, proved
 equivalent on release 1.3. ``make proofs`` now reads release 2.0's RTL, whose queue also clears ``tail_full`` on a
