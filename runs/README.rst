@@ -224,12 +224,12 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - :doc:`release_2_0`
    * - 20
      - release 2.0, LANES 6 and 8
-     - release runs of both parts, started, not finished at this record
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - release runs of both parts, routed and through the six ECO rounds, not finished at this record
+     - -0.360 and -0.226 at global route, +0.055 and +0.053 after the ECO rounds (fill grounded)
+     - 0.00
+     - +0.051 and +0.053
+     - 0
+     - 0 router markers
      - \-
      - :doc:`release_2_0`
 

@@ -188,20 +188,86 @@ The second pass of the spare-leaf stage moves a spare leaf whose cells lie outsi
 among the eight nearest that brings them nearest it. c67 stays at 3.238 ns, 0.108 ns after the latest flop of the
 logic, since no net nearby brings it nearer within the slew and load limits.
 
-At this record both runs are routing, the six-lane part from 19:39 and the eight-lane part from 19:47.
-Every stage before routing is saved under a key of its inputs' content, so ``make rel2`` and ``make lanes8`` at this
-commit start again from routing on that build folder, and from synthesis on an empty one. The runs use 6 threads in
-every stage.
+The first routing of both parts was cut off when the machine stopped. Routing started again from the saved clock-tree
+databases at 20:46 and the runs went on through the ECO rounds, each round on the sign-off's extraction of the round
+before with the metal fill grounded at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Stage, slow corner
+     - Part 0x5044
+     - Part 0x5048
+   * - route
+     - 86 minutes, 17.6 GB; global route -0.360 ns setup, no overflow (Metal2 30.5%); 10 antenna nets mended to 0,
+       0 router markers
+     - 96 minutes, 12.7 GB; global route -0.226 ns, no overflow (Metal2 32.0%); 13 antenna nets mended to 0, 0
+       markers
+   * - ECO round func
+     - -0.035 to +0.069 ns setup, hold -0.057 to +0.051 ns, 298 SRAM outputs buffered, 1,659 nets routed again
+       (41 minutes)
+     - -0.023 to +0.054 ns, hold +0.007 to +0.054 ns, 302 SRAM outputs, 1,917 nets (59 minutes)
+   * - ECO round capture
+     - -0.226 to +0.055 ns, 78 nets routed again (38 minutes)
+     - +0.012 ns, met, nothing changed
+   * - ECO rounds bist, shift and tap
+     - met, nothing changed (+0.055 ns, +10.53 ns and +20.33 ns setup, hold +0.051 ns or more)
+     - met, nothing changed (+0.012 ns, +10.87 ns and +19.95 ns, hold +0.034 ns or more)
+   * - ECO round func, again
+     - +0.055 ns setup and +0.051 ns hold, 32 nets routed again
+     - +0.012 to +0.053 ns setup, +0.053 ns hold, 233 nets routed again
+   * - spares released
+     - 109 spare flops
+     - (running at this record)
+   * - drive stage
+     - 35 drivers over a slew or load limit buffered, 70 nets routed again, 9 antenna nets mended to 0 (30 minutes)
+     - (running at this record)
+
+A round whose mode meets timing still costs its extraction, 12 to 15 minutes at 6 threads.
+
+The scan-enable and MISO checks ran on the latest routed database of each part with that database's own sign-off
+extraction (part 0x5044: ``5_drive.odb`` with the hold stage's extraction; part 0x5048: ``5_eco.odb`` with the drive
+stage's), by the check scripts alone, at each corner:
+
+.. code-block:: none
+
+   scan_enable_check: slow corner, ... 4676 SCE pins, setup margin 15.730 ns at u_core.u_cg_array.u_cell/SCE, hold margin 8.584 ns at spare_c24_slgcp_1_1/SCE
+   miso_path_check: slow corner, ... MISO path 4.592 ns from the mean clock arrival (limit 6.70 ns), register u_core.u_spi.miso_reg_reg at +0.153 ns
+   scan_enable_check: slow corner, ... 5111 SCE pins, setup margin 15.973 ns at u_core.u_cg_array.u_cell/SCE, hold margin 9.131 ns at spare_c07_slgcp_1_1/SCE
+   miso_path_check: slow corner, ... MISO path 4.668 ns from the mean clock arrival (limit 6.70 ns), register u_core.u_spi.miso_reg_reg at +0.196 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check, slow corner (typical, fast)
+     - Part 0x5044
+     - Part 0x5048
+   * - Scan enable, setup margin
+     - +15.73 ns (+17.07, +17.82)
+     - +15.97 ns (+17.23, +17.94)
+   * - Scan enable, hold margin
+     - +8.58 ns (+9.04, +9.31)
+     - +9.13 ns (+9.31, +9.42)
+   * - MISO path (limit 6.7 ns)
+     - 4.59 ns (2.75, 1.89)
+     - 4.67 ns (2.79, 1.92)
+
+The hold, second drive and supply stages and the finish come after these databases. They touch a few dozen nets, so
+the figures are close to the final ones but are not the final layout's.
 
 What failed or went unchecked
 -----------------------------
 
 * Neither layout of release 2.0 is finished, so it has no sign-off, no final netlist for the scan, BIST and
   four-state reset simulations, no views, and no final figure for the scan-enable and MISO checks. The figures of run
-  20 above are estimates on placement parasitics.
-* The wall time and peak memory of the release runs are not yet known. Run 19's route took 71 minutes and 16.7 GB.
-* After the repairs the eight-lane part is 0.180 ns short in func and 0.226 ns in capture (estimate), which the ECO
-  rounds are to close, as they closed 0.264 ns in run 18.
+  20 before routing are estimates on placement parasitics, and those after it rest on databases before the last
+  repair stages.
+* The wall time and peak memory of a whole release run are not yet known, since run 20 was restarted twice. Its
+  route took 86 and 96 minutes (17.6 and 12.7 GB) with both parts side by side.
+* The eight-lane part, 0.180 ns short in func and 0.226 ns in capture after the repairs (estimate), read -0.023 ns
+  and +0.012 ns on the routed extraction, and its first ECO round closed func.
 * Spare leaf c67 of the eight-lane part stays 0.108 ns after the latest flop of the logic.
 * The reference model (``model/pdet_model.py``) and the bench's reference take the registers as fixed during a
   packet, so neither predicts a word formed across an ``OUT_SHIFT`` write. The cases check such words against the
