@@ -219,10 +219,13 @@ before with the metal fill grounded at the slow corner:
      - +0.012 to +0.053 ns setup, +0.053 ns hold, 233 nets routed again
    * - spares released
      - 109 spare flops
-     - (running at this record)
+     - 115 spare flops
    * - drive stage
      - 35 drivers over a slew or load limit buffered, 70 nets routed again, 9 antenna nets mended to 0 (30 minutes)
-     - (running at this record)
+     - 35 drivers buffered, 70 nets routed again
+   * - hold stage
+     - 0 SRAM inputs short of hold, 14 drivers buffered, 28 nets routed again, antenna repair running at this record
+     - extraction running at this record
 
 A round whose mode meets timing still costs its extraction, 12 to 15 minutes at 6 threads.
 
