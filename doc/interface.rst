@@ -357,11 +357,15 @@ Test access port
 
 The TAP follows the IEEE 1149.1 state machine (IEEE Std 1149.1, clause 6) with a 4-bit instruction register, which
 captures 0101 in Capture-IR. TDI is sampled on the rising edge of TCK and TDO changes on the falling edge. The
-instruction and the test mode and BIST mode it selects change on the falling edge in Update-IR, and return to
-IDCODE with both modes off on the falling edge in Test-Logic-Reset, so a TMS reset takes effect on the falling edge
-after its fifth rising edge. A march starts on the falling edge in Update-DR. ``STATUS.BIST_MODE`` and the receiver
-reset follow a change of BIST mode on the third rising ``core_clk`` edge after that TCK edge, and the march takes the
-SRAM ports on the third rising ``core_clk`` edge after the falling edge in Update-DR.
+instruction and the test mode and BIST mode it selects change on the falling edge in Update-IR, and return to IDCODE
+with both modes off on the falling edge in Test-Logic-Reset, so a TMS reset takes effect on the falling edge after
+its fifth rising edge. A march starts on the falling edge in Update-DR. ``STATUS.BIST_MODE`` follows a change of BIST
+mode on the third rising ``core_clk`` edge after that TCK edge, or on the fifth when the change abandons a running
+march, and the receiver reset request follows one edge after ``STATUS.BIST_MODE``. The receiver reset starts at the
+edge at which the request rises and ends on the second edge after the one at which it falls (:doc:`spec`, Resets).
+The march takes the SRAM ports on the third rising ``core_clk`` edge after the falling edge in Update-DR. Each of
+these can be one edge later when the TCK edge comes too close to a ``core_clk`` edge for the first synchronizer
+stage.
 
 .. list-table::
    :header-rows: 1

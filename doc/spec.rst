@@ -1525,11 +1525,14 @@ word it addresses, because the reset reaches the SRAM's control pins at no defin
 the coefficients after a chip reset that came during search or a coefficient write.
 
 The TAP reset puts the TAP into Test-Logic-Reset with IDCODE selected and ends test mode and BIST mode, at once for
-``tap_trst_n`` and on the falling TCK edge after the fifth rising edge with ``tap_tms`` high. The core sees BIST
-mode end after its synchronizer (at most three core cycles), the march is abandoned with done at 0, and
-the receiver restarts as after BIST. Nothing else is reset. Hold ``tap_tms`` high while ``tap_trst_n`` rises, so that
-the TAP stays in Test-Logic-Reset whatever the TCK phase. Leaving test mode can clock the ``adc_clk`` flops through
-the ``clk_mux`` with a short pulse, so apply a chip reset after scan before functional use.
+``tap_trst_n`` and on the falling TCK edge after the fifth rising edge with ``tap_tms`` high. The core sees BIST mode
+end through its synchronizer: ``STATUS.BIST_MODE`` falls on the third rising ``core_clk`` edge after that TCK edge
+(or after ``tap_trst_n`` falls), or on the fifth when a march is running, which is then abandoned with done at 0, and
+the receiver reset request falls one edge after ``STATUS.BIST_MODE``. Each can be one edge later when the TAP reset
+comes too close to a ``core_clk`` edge for the first synchronizer stage. The receiver then restarts as after BIST.
+Nothing else is reset. Hold ``tap_tms`` high while ``tap_trst_n`` rises, so that the TAP stays in Test-Logic-Reset
+whatever the TCK phase. Leaving test mode can clock the ``adc_clk`` flops through the ``clk_mux`` with a short pulse,
+so apply a chip reset after scan before functional use.
 
 The receiver reset clears the core side of capture, the correlator, metric, diversity and replay. The register file,
 the SPI slave, the TAP, the BIST controller and the ``adc_clk`` side of capture keep running. The output port ends a
@@ -1592,9 +1595,10 @@ Minimum lengths
        ``RX_RESET`` at 1 for 1.6 us (184 core cycles), so every receiver reset that you can write meets this.
 
 The chip reset ends for the core on the second rising ``core_clk`` edge after ``rst_n`` rises (the third if ``rst_n``
-rises within the recovery window of the ``reset_sync``). The receiver reset ends on the second core edge after
-``RX_RESET`` is written 0 or ``bist_mode`` falls. A testbench access in the first cycle after a reset ends must
-therefore be timed from those edges.
+rises within the recovery window of the ``reset_sync``). The receiver reset ends on the second core edge after the
+request falls: after the edge that writes ``RX_RESET`` to 0, or after the edge that follows the fall of
+``STATUS.BIST_MODE`` (so the third core edge after that fall). A testbench access in the first cycle after a reset
+ends must therefore be timed from those edges.
 
 The reset design leads to two deviations from IEEE 1149.1, also listed in :doc:`interface`. The chip reset resets the
 TAP, because the pads have no pull resistors and an unreset instruction register could decode SCAN or BIST_CTRL. The
