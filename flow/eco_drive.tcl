@@ -25,6 +25,8 @@ set stream [open $violators]
 set report [read $stream]
 close $stream
 set drivers {}
+set read_pins 0
+set outside 0
 foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
         continue
@@ -33,6 +35,7 @@ foreach line [split $report "\n"] {
     if {$pin eq ""} {
         continue
     }
+    incr read_pins
     set iterm [sta::sta_to_db_pin $pin]
     if {[$iterm isOutputSignal]} {
         set driver $iterm
@@ -45,14 +48,19 @@ foreach line [split $report "\n"] {
         }
     }
     if {$driver eq "" || ![[[$driver getInst] getMaster] isCore]} {
+        incr outside
         continue
     }
     dict set drivers [[$driver getInst] getName] $driver
 }
 puts "eco_drive: [dict size $drivers] drivers over a slew or load limit"
-if {[regexp -all {VIOLATED} $report] > 0 && [dict size $drivers] == 0} {
-    error "eco_drive: the violators in $violators were not read"
+# Every violator line must name a pin of the design. Those that a pad or a macro drives (the output pads' own
+# Liberty limits, which the I/O budgets replace) are counted and left alone.
+set violated [regexp -all {VIOLATED} $report]
+if {$read_pins != $violated} {
+    error "eco_drive: [expr {$violated - $read_pins}] of $violated violators in $violators were not read"
 }
+puts "eco_drive: $outside pins over a limit driven by a pad or a macro, left to the I/O budgets"
 
 # Find the flops whose clock edge arrives slower than 0.17 ns at the slow corner, on tree nets that the routed
 # detours load more than the tree builder expected

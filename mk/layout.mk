@@ -194,8 +194,8 @@ $(BUILD)/5_drive.odb: $(BUILD)/5_eco.odb $(BUILD)/drive.key
 	@grep -E "^eco_drive:" $(LOGS)/5_drive.log
 
 # Delay the SRAM inputs that the drive buffers left short of hold, and split loads over the limit in test modes
-HOLD_DB := $(BUILD)/$(if $(ONE_PASS),5_hold_driven,5_hold).odb
-$(HOLD_DB): $(BUILD)/5_drive.odb $(BUILD)/hold.key $(if $(ONE_PASS),$(BUILD)/drive_again.key,)
+HOLD_DB := $(BUILD)/$(if $(ONE_PASS),5_hold_first,5_hold).odb
+$(HOLD_DB): $(BUILD)/5_drive.odb $(BUILD)/hold.key
 	@mkdir -p $(LOGS) $(BUILD)/eco_hold
 	@echo "eco_hold: extracting 5_drive.odb with its fill, log in $(BUILD)/eco_hold/fill_extract.log"
 	@bash scripts/fill_extract.sh $(BUILD) 5_drive $(BUILD)/eco_hold > $(BUILD)/eco_hold/fill_extract.log 2>&1 || { \
@@ -204,13 +204,16 @@ $(HOLD_DB): $(BUILD)/5_drive.odb $(BUILD)/hold.key $(if $(ONE_PASS),$(BUILD)/dri
 	SPEF_DIR=$(BUILD)/eco_hold/signoff/parasitics $(OPENROAD) -log $(LOGS)/5_hold.log flow/eco_hold.tcl > /dev/null
 	@grep -E "^eco_hold:" $(LOGS)/5_hold.log
 ifneq ($(ONE_PASS),)
-	@mv $(BUILD)/5_hold.odb $(BUILD)/5_hold_first.odb
-	@mkdir -p $(BUILD)/eco_drive_again
+	@mv $(BUILD)/5_hold.odb $@
+
+# Run the drive stage again on the hold stage's database, a stage of its own so that it restarts from that database
+$(BUILD)/5_hold_driven.odb: $(BUILD)/5_hold_first.odb $(BUILD)/drive_again.key
+	@mkdir -p $(LOGS) $(BUILD)/eco_drive_again
 	@echo "eco_drive: extracting 5_hold_first.odb with its fill, log in $(BUILD)/eco_drive_again/fill_extract.log"
 	@bash scripts/fill_extract.sh $(BUILD) 5_hold_first $(BUILD)/eco_drive_again > $(BUILD)/eco_drive_again/fill_extract.log \
 		2>&1 || { tail -n 3 $(BUILD)/eco_drive_again/fill_extract.log; echo "eco_drive: FAIL, no extraction"; exit 1; }
 	@echo "eco_drive: again on the hold stage's database, log in $(LOGS)/5_drive_again.log"
-	FROM_DB=$(BUILD)/5_hold_first.odb TO_DB=$@ SPEF_DIR=$(BUILD)/eco_drive_again/signoff/parasitics \
+	FROM_DB=$< TO_DB=$@ SPEF_DIR=$(BUILD)/eco_drive_again/signoff/parasitics \
 		$(OPENROAD) -log $(LOGS)/5_drive_again.log flow/lanes8/drive_again.tcl > $(LOGS)/5_drive_again.out 2>&1 || { \
 		grep -E "^Error|ERROR" $(LOGS)/5_drive_again.out; exit 1; }
 	@grep -E "^eco_drive:" $(LOGS)/5_drive_again.log
@@ -220,7 +223,7 @@ endif
 ifneq ($(ONE_PASS),)
 $(call stage_key,supplies,flow/setup.tcl flow/libraries.tcl flow/lanes8/supplies.tcl,)
 
-$(BUILD)/5_hold.odb: $(HOLD_DB) $(BUILD)/supplies.key
+$(BUILD)/5_hold.odb: $(BUILD)/5_hold_driven.odb $(BUILD)/supplies.key
 	@echo "supplies: log in $(LOGS)/5_supplies.log"
 	@FROM_DB=$< TO_DB=$@ $(OPENROAD) -log $(LOGS)/5_supplies.log flow/lanes8/supplies.tcl \
 		> $(LOGS)/5_supplies.out 2>&1 || { grep -E "^Error" $(LOGS)/5_supplies.out; exit 1; }
