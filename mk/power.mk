@@ -1,6 +1,8 @@
 # Idle power against full load
 
-POWER_DIR ?= $(CHECK_DIR)/power
+# Each part keeps its own folder. A recursive assignment, so that a value exported by the make that runs the own
+# checks of another part (make signoff runs both side by side) cannot take its place; set it on the command line.
+POWER_DIR = $(CHECK_DIR)/power
 POWER_NETLIST := $(or $(NETLIST),$(BUILD)/6_final.v)
 POWER_DB := $(or $(DATABASE),$(BUILD)/6_final.odb)
 POWER_LAYOUT := $(if $(NETLIST)$(DATABASE),,$(FINAL_GDS))
