@@ -41,4 +41,4 @@ lanes8-place-timing: lanes8-src
 
 # Picture of the final layout for the run record
 picture-lanes8: lanes8
-	$$PYTHON_EXE scripts/layout_picture.py $(LANES8)/6_final.def runs/pdet_lanes8_routed.png
+	$$PYTHON_EXE scripts/layout_picture.py $(LANES8)/6_final.def runs/pdet_lanes8_rel2_routed.png
