@@ -371,7 +371,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of a final layout into the ``views`` folder beside it, and ``make signoff`` builds
-those of the latest release, in ``build/pdet_eco3/views/`` for release 1.3. It reads ``6_final.odb``,
+those of the latest release, in ``build/pdet_rel2/views/`` for release 2.0 of part 0x5044 and
+``build/pdet_lanes8/views/`` for part 0x5048 (run 20; ``build/pdet_eco3/views/`` at commit 5bfe32f for release 1.3).
+It reads ``6_final.odb``,
 ``6_final.gds`` and the SPEF that the last ``signoff run`` extracted from the same layout, so run it after the
 sign-off. If the SPEF is missing or older than ``6_final.odb``, ``make views`` stops and says so.
 
@@ -592,11 +594,12 @@ six-lane part, so keep the two sets in separate folders.
 Power, timing and views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 17, the part's first pass, routed the part and judged it (``runs/lanes8_first_pass.rst``). Its sign-off ended
-``SIGNOFF OPEN``, open on hold in shift mode and on the tool's bond-pad routing row, so the part is not signed off.
-Its power at full load and in idle, static IR drop, timing at the pins and hand-off views will come from its release
-run, ``make signoff-lanes8`` from a clean checkout, and the figures above for the six-lane part do not carry over.
-``make views-lanes8`` writes the views into ``build/pdet_lanes8/views`` with the commands and file names of Hand-off
-views. It reads the part's final layout and the SPEF that its sign-off left in ``build/signoff/pdet_lanes8``, so run
-it after the sign-off, or let ``make signoff-lanes8`` build them. Run 17 wrote a set from a layout that misses hold,
-so hand off only the views of the release run.
+Run 17, the part's first pass, and run 18, its closure, laid out version 1. Version 2, with release 2.0's logic,
+is laid out in run 20 and judged by ``make signoff-lanes8`` (``runs/release_2_0.rst``): ``SIGNOFF OPEN`` on the
+tool's bond-pad routing row alone, so the part is not signed off, and one own check fails, a slew of 0.609 ns against
+0.595 ns at an SRAM data input with the GDS fill grounded. Its power at full load is 53.34 mW at the typical corner
+(estimate), its static IR drop 0.31% on VDD and 0.35% on VSS, and the figures above for the six-lane part do not
+carry over. ``make views-lanes8`` writes the views into ``build/pdet_lanes8/views`` with the commands and file names
+of Hand-off views. It reads the part's final layout and the SPEF that its sign-off left in
+``build/signoff/pdet_lanes8``, so run it after the sign-off, or let ``make signoff-lanes8`` build them, as run 20 did.
+Runs 17 and 18 wrote sets for version 1, so hand off only the views of the release you build.

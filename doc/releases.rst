@@ -61,10 +61,29 @@ version bits of its IDCODE (:doc:`interface`, Test access port).
      - Keeps the coefficient word that the start of a march lost, in metal alone on five spare cells. Version 4 in
        IDCODE. Made as ECO ``eco3`` on the final database of release 1.2, with the RTL and test changes as patches
        in ``eco/eco3/`` on top of eco2's.
+   * - 2.0
+     - 4c76241
+     - ``signoff/pdet_rel2.toml``
+     - 20
+     - SIGNOFF OPEN with 29 checks passing, record among them, on the layout judged again with the tool row in
+       place; the recorded run ended ``SIGNOFF FAIL`` on the routing item alone, the row being added while it ran.
+       Own checks 16 of 16.
+     - ``pdet_rel2:routing:top_layer``, the same tool row
+     - Six faults of the logic repaired (below). Version 5 in IDCODE. A new layout by the one-pass flow on release
+       1.0's floorplan.
+   * - 2.0, part 0x5048
+     - 4c76241
+     - ``signoff/pdet_lanes8.toml``
+     - 20
+     - SIGNOFF OPEN with 28 checks passing. Own checks 15 of 16: ``make check-fill-timing`` fails on one SRAM
+       input over its slew limit with the GDS fill grounded (0.609 ns, limit 0.595 ns).
+     - ``pdet_lanes8:routing:top_layer``, the same tool row
+     - The same repairs on the eight-lane part, version 2 in IDCODE, on the part's own floorplan.
 
 No release is signed off, since only ``SIGNOFF PASS`` is. A release run allows nothing open, so ``signoff run
 --release`` cannot pass while the tool rows below stand. It ended ``SIGNOFF FAIL`` on the routing row alone on
-release 1.0 (run 13) and was not run on releases 1.1 to 1.3.
+release 1.0 (run 13) and was not run on releases 1.1 to 2.0. Commit 4c76241 is the last that changes an input of
+release 2.0's layout, checks or sign-off (its tool row); the records of run 20 land after it.
 
 Release 2.0
 -----------
@@ -80,8 +99,11 @@ of them with version 2 (0x25048001). Each case fails on release 1.3's RTL (``mak
 
 Both parts are laid out anew by the one-pass flow of the eight-lane part, which places the spare cells and revision
 ties within the flow: ``make rel2`` on the six-lane floorplan of release 1.0 (``signoff/pdet_rel2.toml``) and ``make
-lanes8`` on the part's own (``signoff/pdet_lanes8.toml``). Neither layout has been run to the end yet, so release 2.0
-has no commit, run or verdict in the table.
+lanes8`` on the part's own (``signoff/pdet_lanes8.toml``). Run 20 built both from a clean clone with an empty build
+folder and judged each with ``make signoff-rel2`` and ``make signoff-lanes8`` and ``SIGNOFF_ARGS=--record``
+(``runs/release_2_0.rst``). Its layout stages ran at commits adedffa to add724e, with the second drive stage's guard
+of b9dd4a9, and its sign-off and own checks at b9dd4a9, the second judgement of part 0x5044 with the tool row of
+4c76241, and the idle-power check again at 171ac42 after the two parts had shared its folder.
 
 Release 1.0
 -----------

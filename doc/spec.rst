@@ -2055,3 +2055,48 @@ The figures of the closed layout (run 18, ``make signoff-lanes8``):
 
 The worst setup path with the fill grounded is the metric unit's squarer (``round_q`` to ``power_q``) in func,
 capture and bist mode.
+
+Version 2 of the part, with release 2.0's logic, and release 2.0 of part 0x5044 are laid out by the same stages in
+run 20, where the second drive stage is a make target of its own (``runs/release_2_0.rst``). Their figures at
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, run 20
+     - Part 0x5044
+     - Part 0x5048
+     - Limit
+   * - setup at sign-off, slow corner, func, capture and bist
+     - +0.214 ns
+     - +0.161 ns
+     - 0
+   * - hold at sign-off, worst mode and corner
+     - +0.051 ns (fast)
+     - +0.053 ns (fast)
+     - 0
+   * - setup and hold with the GDS fill grounded
+     - +0.055 / +0.064 ns
+     - +0.009 / +0.029 ns, one SRAM input at 0.609 ns of slew (fails)
+     - 0, slew 0.595 ns
+   * - insertion and skew, slow corner
+     - 2.446 / 0.472 ns
+     - 2.587 / 0.408 ns
+     - 3.5 / 0.6 ns
+   * - clock-pin slew, slow / typical / fast corner
+     - 79 / 54 / 37 ps
+     - 71 / 48 / 33 ps
+     - 150 ps
+   * - hold buffers
+     - 0.71% of cell area
+     - 0.67%
+     - 8%
+   * - static IR drop at full load, VDD / VSS
+     - 0.27% / 0.29%
+     - 0.31% / 0.35%
+     - 1.6%
+   * - power at full load, typical corner (estimate)
+     - 46.70 mW
+     - 53.34 mW
+     - 46.8 mW (goal of part 0x5044)

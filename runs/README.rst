@@ -224,13 +224,14 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - :doc:`release_2_0`
    * - 20
      - release 2.0, LANES 6 and 8
-     - release runs of both parts, routed and through the six ECO rounds, not finished at this record
-     - -0.360 and -0.226 at global route, +0.055 and +0.053 after the ECO rounds (fill grounded)
+     - GDS of both parts, full sign-off with ``--record``: 0x5044 FAIL (OPEN judged again with its tool row) and 0x5048 OPEN on the bond pads alone; views;
+       own checks pass but for the fill-timing slew of one SRAM pin of 0x5048
+     - +0.214 and +0.161 at sign-off (-0.360 and -0.226 at global route)
      - 0.00
      - +0.051 and +0.053
      - 0
-     - 0 router markers
-     - \-
+     - 0
+     - 775,202 and 856,576
      - :doc:`release_2_0`
 
 Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode. The slack

@@ -3,8 +3,8 @@ Release 2.0: repairs and the one-pass flow for both parts
 
 Release 2.0 repairs six faults of the logic, which hold for both parts, and lays both parts out again by one flow.
 This record covers the repairs and their bench cases, a trial of the one-pass flow on the six-lane floorplan (run
-19) and the start of the release runs of both parts (run 20). Figures before routing rest on placement parasitics
-and are estimates.
+19) and the release runs of both parts (run 20) to their final layouts, sign-off and own checks. Figures before
+routing rest on placement parasitics and are estimates; power rests on the typical corner alone and is an estimate.
 
 Repairs and bench cases
 -----------------------
@@ -224,51 +224,168 @@ before with the metal fill grounded at the slow corner:
      - 35 drivers over a slew or load limit buffered, 70 nets routed again, 9 antenna nets mended to 0 (30 minutes)
      - 35 drivers buffered, 70 nets routed again
    * - hold stage
-     - 0 SRAM inputs short of hold, 14 drivers buffered, 28 nets routed again, antenna repair running at this record
-     - extraction running at this record
+     - 0 SRAM inputs short of hold, 14 drivers over a load limit or near an SRAM slew limit buffered, 28 nets routed
+       again, 5 antenna nets mended to 0 in two rounds
+     - 0 SRAM inputs short of hold, 16 drivers buffered, 34 nets routed again, 0 antenna nets
+   * - drive stage again
+     - 0 drivers over a limit (the 42 violator lines are the output pads' own Liberty limits), nothing changed
+     - 4 drivers buffered, 8 nets routed again, 2 antenna nets mended to 0
+   * - supplies
+     - the 3 held spare leaves (c11, c16, c23) joined, every standard cell's supply pins connected
+     - the 3 held spare leaves (c37, c41, c52) joined, every standard cell's supply pins connected
+   * - finish
+     - 113,558 metal fill shapes, GDS with seal ring and front-end fill, die 2241 um
+     - 128,684 metal fill shapes, die 2268 um
 
 A round whose mode meets timing still costs its extraction, 12 to 15 minutes at 6 threads.
 
-The scan-enable and MISO checks ran on the latest routed database of each part with that database's own sign-off
-extraction (part 0x5044: ``5_drive.odb`` with the hold stage's extraction; part 0x5048: ``5_eco.odb`` with the drive
-stage's), by the check scripts alone, at each corner:
+The hold stage of both parts started again from the saved drive databases (``make rel2`` and ``make lanes8`` at 6
+threads, side by side): part 0x5048 ran to its GDS in 84 minutes (4.3 GB). In part 0x5044 the second drive stage
+stopped on its own read guard after 66 minutes: every violator line of its report was an output pad's Liberty limit,
+so it found no standard-cell driver and took that for a report it had not read. The guard now compares the violator
+lines with the pins that it read, and the second drive stage is a make target of its own that restarts from
+``5_hold_first.odb`` (commit b9dd4a9). The change touches only the guard, which did not fire in the first drive stage
+of either part or in the second of part 0x5048, so those stages were not run again: their key files, which the new
+script changes, were set back to their earlier dates by hand in the run's build folder. A clean build runs them with
+the new script. Part 0x5044 then went on from the hold stage's database to its GDS in 30 minutes (3.8 GB).
+
+Sign-off of run 20
+------------------
+
+``make signoff-rel2 SIGNOFF_ARGS=--record THREADS=8`` and ``make signoff-lanes8 SIGNOFF_ARGS=--record THREADS=7``
+ran side by side in the clone at commit b9dd4a9, each after its layout, with the sign-off's own checks beside it
+(5,170 s and 5,741 s for the sign-off, DRC last). The verdicts:
 
 .. code-block:: none
 
-   scan_enable_check: slow corner, ... 4676 SCE pins, setup margin 15.730 ns at u_core.u_cg_array.u_cell/SCE, hold margin 8.584 ns at spare_c24_slgcp_1_1/SCE
-   miso_path_check: slow corner, ... MISO path 4.592 ns from the mean clock arrival (limit 6.70 ns), register u_core.u_spi.miso_reg_reg at +0.153 ns
-   scan_enable_check: slow corner, ... 5111 SCE pins, setup margin 15.973 ns at u_core.u_cg_array.u_cell/SCE, hold margin 9.131 ns at spare_c07_slgcp_1_1/SCE
-   miso_path_check: slow corner, ... MISO path 4.668 ns from the mean clock arrival (limit 6.70 ns), register u_core.u_spi.miso_reg_reg at +0.196 ns
+   SIGNOFF FAIL pdet_rel2 (not signed off): 28 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  routing      5 of 6 items passed, 840 s
+           fail top_layer: 44 nets above Metal5: adc_clk on TopMetal2 at 105.000 1161.000 um, adc_data[0] on TopMetal2 ...
+   SIGNOFF OPEN pdet_lanes8 (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... synth_cells=41051 ... power_mw=46.702 period_ns=8.68 setup_slack_ns=0.21368 hold_slack_ns=0.051313
+   figures: ... synth_cells=46242 ... power_mw=53.339 period_ns=8.68 setup_slack_ns=0.16145 hold_slack_ns=0.053211
+
+The only failing item of part 0x5044 is the bond-pad routing item, the tool's fault that every other configuration
+lists in ``signoff/pending``. The row ``pdet_rel2:routing:top_layer`` was added there once the run had started, and
+the sign-off reads the list when it starts, so the verdict is ``FAIL`` rather than ``OPEN``. The same layout was
+judged again with the row in place, ``signoff run signoff/pdet_rel2.toml -j 6 --out build/signoff/pdet_rel2_verdict``
+without ``--record`` (73 minutes beside other runs), and gave the same figures:
+
+.. code-block:: none
+
+   OPEN  routing      5 of 6 items passed, 1074 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN pdet_rel2 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Worst slack over the modes at sign-off, setup and hold (ns):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 16 28 28 28
 
-   * - Check, slow corner (typical, fast)
+   * - Mode
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - 0x5044 func, capture, bist
+     - +0.214 / +0.080
+     - +1.80 / +0.070
+     - +2.40 / +0.051
+   * - 0x5044 shift, tap
+     - +10.72 / +0.080, +20.59 / +0.237
+     - +14.20 / +0.070, +23.92 / +0.133
+     - +15.97 / +0.051, +25.65 / +0.072
+   * - 0x5048 func, capture, bist
+     - +0.161 / +0.079
+     - +1.78 / +0.091
+     - +2.41 / +0.053
+   * - 0x5048 shift, tap
+     - +11.08 / +0.136, +20.34 / +0.216
+     - +14.42 / +0.091, +23.82 / +0.120
+     - +16.13 / +0.053, +25.57 / +0.064
+
+The own checks of each part (logs in ``build/pdet_rel2/checks/own`` and ``build/pdet_lanes8/checks/own``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
      - Part 0x5044
      - Part 0x5048
-   * - Scan enable, setup margin
-     - +15.73 ns (+17.07, +17.82)
-     - +15.97 ns (+17.23, +17.94)
-   * - Scan enable, hold margin
-     - +8.58 ns (+9.04, +9.31)
-     - +9.13 ns (+9.31, +9.42)
-   * - MISO path (limit 6.7 ns)
-     - 4.59 ns (2.75, 1.89)
-     - 4.67 ns (2.79, 1.92)
+   * - sims (scan shift, BIST, four-state reset) and sims-fault
+     - pass: chains 7 x 574 + 573, 582 bits each in order; all seven SRAMs pass, planted fault reads 0xFB; IDCODE
+       0x55044001; reset passes, its fault caught
+     - pass: chains 8 x 628; the same BIST result with IDCODE 0x25048001; reset passes
+   * - check-layout (clock tree, hold share, TopMetal2 spacing, top layer, each with its fault)
+     - pass: 4,620 sinks, insertion 2.446 ns, skew 0.472 ns, clock-pin slew 79 / 54 / 37 ps; 324 hold buffers,
+       0.71%
+     - pass: 5,061 sinks, 2.587 ns, 0.408 ns, 71 / 48 / 33 ps; 343 hold buffers, 0.67%
+   * - check-fill-density and its fault
+     - pass, lowest window 26.56% (Metal3)
+     - pass, lowest window 25.86% (Metal3)
+   * - check-fill-timing and its fault
+     - pass: +0.055 ns setup, +0.064 ns hold, no pin over a limit (426,162 GDS fill boxes on VSS)
+     - fails: +0.009 ns setup, +0.029 ns hold, and one pin over its slew limit in every mode at the slow corner:
+       ``u_core.u_array.u_coef.u_mem/A_DIN[35]`` 0.6094 ns (at most 0.5952). Its fault passes
+   * - views-check and its fault
+     - pass
+     - pass
+   * - check-scan-enable and its fault
+     - pass: setup margin +15.72 ns, hold +8.58 ns at the slow corner (+17.06 / +9.04 typical, +17.82 / +9.31
+       fast), 4,676 SCE pins
+     - pass: +15.97 / +9.12 ns (+17.23 / +9.31, +17.94 / +9.42), 5,111 SCE pins
+   * - check-miso-path and its fault
+     - pass: 4.59 ns slow, 2.75 typical, 1.89 fast (limit 6.7 ns)
+     - pass: 4.67, 2.79, 1.92 ns
+   * - idle-power and its two faults
+     - pass: 5.8% at the typical corner (1.939 of 33.451 mW), 5.8% slow and fast; both faults pass (run again alone)
+     - pass: 4.2% (1.650 of 38.996 mW), 4.3% slow, 4.2% fast; both faults pass (run again alone)
 
-The hold, second drive and supply stages and the finish come after these databases. They touch a few dozen nets, so
-the figures are close to the final ones but are not the final layout's.
+.. code-block:: none
+
+   scan_enable_check: slow corner, ... 4676 SCE pins, setup margin 15.722 ns at u_core.u_cg_array.u_cell/SCE, hold margin 8.584 ns at spare_c24_slgcp_1_1/SCE
+   miso_path_check: slow corner, ... MISO path 4.592 ns from the mean clock arrival (limit 6.70 ns), register u_core.u_spi.miso_reg_reg at +0.153 ns
+   scan_enable_check: slow corner, ... 5111 SCE pins, setup margin 15.967 ns at u_core.u_cg_array.u_cell/SCE, hold margin 9.124 ns at spare_c07_slgcp_1_1/SCE
+   miso_path_check: slow corner, ... MISO path 4.667 ns from the mean clock arrival (limit 6.70 ns), register u_core.u_spi.miso_reg_reg at +0.195 ns
+   check-fill-timing (0x5048): fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_array.u_coef.u_mem/A_DIN[35] 0.6094 ns (at most 0.5952)
+
+The slew miss of part 0x5048 is on the net from the hold delay cell ``hold8847`` (``sg13g2_dlygate4sd3_1``), which
+the func ECO round put about 270 um from the pin. On the drive stage's extraction with the database fill grounded
+the pin read 0.551 ns (92.5% of its limit), and the GDS adds the front-end fill's metal boxes beside the database
+fill (458,244 boxes against 128,684 shapes), which take it to 0.609 ns. The hold stage buffers the drivers of SRAM
+inputs within 10% of their limit, so this net was left as it was. The mend is a strong buffer after the delay cell,
+or a wider margin in that rule, and a new finish and sign-off of the part; neither has run.
+
+The final layouts, from each part's ``6_final.def`` with the metal fill drawn over the core (``make picture-rel2``
+and ``make picture-lanes8``):
+
+.. image:: pdet_rel2_routed.png
+   :width: 300
+
+.. image:: pdet_lanes8_rel2_routed.png
+   :width: 300
+
+In the first run of the own checks the idle-power check of both parts wrote into the same folder, ``build/power``,
+because the make that runs a part's checks exported its own ``POWER_DIR`` to them, and the eight-lane run read the
+other part's idle dump (153,711 of 187,182 pins annotated). The check failed on it, as it should. Commit 171ac42 gives
+each part its folder, and the idle-power checks and their faults ran again for both parts, alone.
 
 What failed or went unchecked
 -----------------------------
 
-* Neither layout of release 2.0 is finished, so it has no sign-off, no final netlist for the scan, BIST and
-  four-state reset simulations, no views, and no final figure for the scan-enable and MISO checks. The figures of run
-  20 before routing are estimates on placement parasitics, and those after it rest on databases before the last
-  repair stages.
-* The wall time and peak memory of a whole release run are not yet known, since run 20 was restarted twice. Its
-  route took 86 and 96 minutes (17.6 and 12.7 GB) with both parts side by side.
+* Neither part is signed off. Part 0x5044 ended ``SIGNOFF FAIL`` on the bond-pad routing item, a tool fault whose
+  row was added after the run started; part 0x5048 ended ``SIGNOFF OPEN`` on the same item.
+* Part 0x5048 fails ``make check-fill-timing`` on one SRAM input over its slew limit with the GDS fill grounded
+  (0.609 ns, limit 0.595 ns). It is not mended.
+* ``make signoff`` as one command, both parts under one make, was not run: the two parts ran as ``make
+  signoff-rel2`` and ``make signoff-lanes8`` side by side, the same recipes. Its power checks shared a folder until
+  commit 171ac42, and the power checks alone ran again after it.
+* The layout stages of run 20 ran in four pieces, so no wall time or peak memory of a whole release run is known.
+  The route took 86 and 96 minutes (17.6 and 12.7 GB) with both parts side by side, and the stages from the hold
+  stage to the GDS 66 + 30 and 84 minutes.
+* The first drive stage of both parts and the second drive stage of part 0x5048 ran with the read guard of before
+  commit b9dd4a9 (their key files set back by hand, see above).
 * The eight-lane part, 0.180 ns short in func and 0.226 ns in capture after the repairs (estimate), read -0.023 ns
   and +0.012 ns on the routed extraction, and its first ECO round closed func.
 * Spare leaf c67 of the eight-lane part stays 0.108 ns after the latest flop of the logic.
@@ -276,4 +393,4 @@ What failed or went unchecked
   packet, so neither predicts a word formed across an ``OUT_SHIFT`` write. The cases check such words against the
   formula for either value instead. The bench's reference leaves sweeps that are not full out of a window's count,
   where the design counts them.
-* Not run: ``make signoff`` for release 2.0, the kit's stricter antenna deck, floating fill, crosstalk.
+* Not run: the kit's stricter antenna deck, floating fill, crosstalk, ``signoff run --release``.

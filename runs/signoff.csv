@@ -80,17 +80,36 @@ pdet_lanes8,bench_idle_start_ns,1.06741e+06
 pdet_lanes8,bench_load_end_ns,2.49425e+06
 pdet_lanes8,bench_load_start_ns,1.52605e+06
 pdet_lanes8,bench_search_permille,1000
-pdet_lanes8,cell_area_um2,854521
+pdet_lanes8,cell_area_um2,856576
 pdet_lanes8,core_area_um2,2.28614e+06
 pdet_lanes8,die_area_um2,5.14382e+06
 pdet_lanes8,excepted_endpoints,1145
 pdet_lanes8,exceptions,31
-pdet_lanes8,hold_slack_ns,0.049821
+pdet_lanes8,hold_slack_ns,0.053211
 pdet_lanes8,max_delays_ns,148.68
 pdet_lanes8,multicycles,14
 pdet_lanes8,period_ns,8.68
-pdet_lanes8,power_mw,52.9579
-pdet_lanes8,setup_slack_ns,0.158278
-pdet_lanes8,synth_cells,46439
-pdet_lanes8,timed_endpoints,36471
-pdet_lanes8,wire_length_um,3.01305e+06
+pdet_lanes8,power_mw,53.3393
+pdet_lanes8,setup_slack_ns,0.161447
+pdet_lanes8,synth_cells,46242
+pdet_lanes8,timed_endpoints,36956
+pdet_lanes8,wire_length_um,3.01888e+06
+pdet_rel2,bench_idle_end_ns,1.21741e+06
+pdet_rel2,bench_idle_start_ns,1.06741e+06
+pdet_rel2,bench_load_end_ns,2.49174e+06
+pdet_rel2,bench_load_start_ns,1.52521e+06
+pdet_rel2,bench_search_permille,1000
+pdet_rel2,cell_area_um2,775202
+pdet_rel2,core_area_um2,2.10691e+06
+pdet_rel2,die_area_um2,5.02208e+06
+pdet_rel2,excepted_endpoints,1145
+pdet_rel2,exceptions,31
+pdet_rel2,hold_slack_ns,0.051313
+pdet_rel2,max_delays_ns,148.68
+pdet_rel2,multicycles,14
+pdet_rel2,period_ns,8.68
+pdet_rel2,power_mw,46.7022
+pdet_rel2,setup_slack_ns,0.213682
+pdet_rel2,synth_cells,41051
+pdet_rel2,timed_endpoints,34739
+pdet_rel2,wire_length_um,2.76653e+06
