@@ -1,6 +1,7 @@
 # Drive ECO on the repaired database
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/sram_slew.tcl
 
 read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
@@ -16,7 +17,8 @@ read_spef -corner slow $::env(SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(SPEF_DIR)/fast_1p32V_m40C.spef
 
 # Find the drivers of every pin over its slew or load limit. Repair sizes by a Steiner estimate, which misses the
-# routed detours around the SRAMs, and leaves a hold delay cell driving a whole SRAM input net.
+# routed detours around the SRAMs, and leaves a hold delay cell driving a whole SRAM input net. An SRAM input over
+# its limit is left to the SRAM-input slew rule below, which takes it with every other one near its limit.
 set violators $build_dir/reports/5_drive_violators.rpt
 sta::redirect_file_begin $violators
 report_check_types -max_slew -max_capacitance -violators -digits 3
@@ -37,6 +39,9 @@ foreach line [split $report "\n"] {
     }
     incr read_pins
     set iterm [sta::sta_to_db_pin $pin]
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
     if {[$iterm isOutputSignal]} {
         set driver $iterm
     } else {
@@ -61,6 +66,11 @@ if {$read_pins != $violated} {
     error "eco_drive: [expr {$violated - $read_pins}] of $violated violators in $violators were not read"
 }
 puts "eco_drive: $outside pins over a limit driven by a pad or a macro, left to the I/O budgets"
+
+# The SRAM inputs at or over 80% of their slew limit, judged with the test pins free
+unset_case_analysis $test_mode_pin
+set sram_groups [sram_slew_groups $sram_slew_fraction]
+set_case_analysis 0 $test_mode_pin
 
 # Find the flops whose clock edge arrives slower than 0.17 ns at the slow corner, on tree nets that the routed
 # detours load more than the tree builder expected
@@ -93,8 +103,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
-# Put a strong buffer beside each such driver, taking all of its loads
-set count 0
+# Put a strong buffer halfway along each SRAM input net of the rule, then one beside each other driver, taking all
+# of its loads
+set count [sram_slew_buffer $sram_groups sram_drive]
 dict for {name driver} $drivers {
     set net [$driver getNet]
     set loads {}

@@ -2,6 +2,7 @@
 # runs from the pin
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/sram_slew.tcl
 
 read_db $build_dir/5_drive.odb
 set ::clock_tree_built 1
@@ -55,28 +56,10 @@ if {[regexp -all {VIOLATED} $report] != $parsed} {
 }
 puts "eco_hold: [dict size $drivers] drivers over a load limit"
 
-# Add the drivers of SRAM inputs within 10% of their slew limit, which the extraction of the final layout moves
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew < 0.9 * 0.5952} {
-            continue
-        }
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal] && [[[$other getInst] getMaster] isCore]} {
-                dict set drivers [[$other getInst] getName]/[[$other getMTerm] getName] $other
-            }
-        }
-    }
-}
-puts "eco_hold: [dict size $drivers] drivers over a load limit or near an SRAM slew limit"
+# The SRAM inputs at or over 80% of their slew limit, judged with the test pins free
+unset_case_analysis $test_mode_pin
+set sram_groups [sram_slew_groups $sram_slew_fraction]
+set_case_analysis 1 $test_mode_pin
 
 # Note each net's pins, to find what the edits touch
 proc net_pins {net} {
@@ -124,7 +107,9 @@ dict for {name iterm} $late {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Put a strong buffer after each of these drivers
+# Put a strong buffer halfway along each SRAM input net of the rule, leaving out the inputs just delayed, which the
+# delay cells at their pins drive, then one after each driver over a load limit
+incr count [sram_slew_buffer $sram_groups sram_hold $delayed]
 dict for {name iterm} $drivers {
     set net [$iterm getNet]
     set loads {}

@@ -2,7 +2,8 @@
 source flow/setup.tcl
 source flow/libraries.tcl
 
-read_db $build_dir/5_hold.odb
+# The last routed database: 5_hold.odb, or that of the final SRAM drive stage in the one-pass flow
+read_db [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "$build_dir/5_hold.odb"}]
 
 # Fill Metal1 to TopMetal2 to the kit's density rules
 density_fill -rules $platform_dir/fill.json

@@ -9,10 +9,12 @@ empty :=
 space := $(empty) $(empty)
 FILL_EXTRACT := scripts/fill_extract.sh flow/fill_trial.tcl flow/fill_timing.tcl scripts/stream_gds.py scripts/fill_frontend.py scripts/fill_shapes.py
 $(call stage_key,eco,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FILL_EXTRACT) $(SDC),$(subst $(space),-,$(ECO_MODES)))
-$(call stage_key,drive,flow/setup.tcl flow/corners.tcl flow/eco_drive.tcl $(FILL_EXTRACT) constraints/func.sdc,)
-$(call stage_key,hold,flow/setup.tcl flow/corners.tcl flow/eco_hold.tcl $(FILL_EXTRACT) $(SDC),)
+$(call stage_key,drive,flow/setup.tcl flow/corners.tcl flow/eco_drive.tcl flow/sram_slew.tcl $(FILL_EXTRACT) constraints/func.sdc,)
+$(call stage_key,hold,flow/setup.tcl flow/corners.tcl flow/eco_hold.tcl flow/sram_slew.tcl $(FILL_EXTRACT) $(SDC),)
 ifneq ($(ONE_PASS),)
-$(call stage_key,drive_again,flow/lanes8/drive_again.tcl flow/eco_drive.tcl,)
+$(call stage_key,drive_again,flow/lanes8/drive_again.tcl flow/eco_drive.tcl flow/sram_slew.tcl,)
+$(call stage_key,sram_drive,flow/setup.tcl flow/corners.tcl flow/sram_drive.tcl flow/sram_slew.tcl $(FILL_EXTRACT) \
+	constraints/func.sdc,)
 endif
 $(call stage_key,finish,flow/setup.tcl flow/libraries.tcl flow/finish.tcl scripts/stream_gds.py scripts/fill_frontend.py,)
 
@@ -230,10 +232,29 @@ $(BUILD)/5_hold.odb: $(BUILD)/5_hold_driven.odb $(BUILD)/supplies.key
 	@grep -E "^supplies:" $(LOGS)/5_supplies.log
 endif
 
-$(BUILD)/6_final.gds: $(BUILD)/5_hold.odb $(BUILD)/finish.key
+# The SRAM-input slew rule once more after the last stage that routes nets again, on the extraction with the fill
+# that the finishing stage adds
+FINISH_FROM := $(BUILD)/5_hold.odb
+ifneq ($(ONE_PASS),)
+FINISH_FROM := $(BUILD)/5_sram_drive.odb
+
+$(BUILD)/5_sram_drive.odb: $(BUILD)/5_hold.odb $(BUILD)/sram_drive.key
+	@mkdir -p $(LOGS) $(BUILD)/eco_sram_drive
+	@echo "sram_drive: extracting 5_hold.odb with its fill, log in $(BUILD)/eco_sram_drive/fill_extract.log"
+	@bash scripts/fill_extract.sh $(BUILD) 5_hold $(BUILD)/eco_sram_drive > $(BUILD)/eco_sram_drive/fill_extract.log \
+		2>&1 || { tail -n 3 $(BUILD)/eco_sram_drive/fill_extract.log; echo "sram_drive: FAIL, no extraction"; exit 1; }
+	@echo "sram_drive: log in $(LOGS)/5_sram_drive.log"
+	FROM_DB=$< TO_DB=$@.part SPEF_DIR=$(BUILD)/eco_sram_drive/signoff/parasitics \
+		$(OPENROAD) -log $(LOGS)/5_sram_drive.log flow/sram_drive.tcl > $(LOGS)/5_sram_drive.out 2>&1 || { \
+		grep -E "^Error|ERROR" $(LOGS)/5_sram_drive.out; exit 1; }
+	@grep -E "^(sram_drive|sram_slew):" $(LOGS)/5_sram_drive.log
+	@mv $@.part $@
+endif
+
+$(BUILD)/6_final.gds: $(FINISH_FROM) $(BUILD)/finish.key
 	@mkdir -p $(LOGS)
 	@echo "finish: log in $(LOGS)/6_finish.log"
-	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl > /dev/null
+	FINISH_FROM=$(FINISH_FROM) $(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl > /dev/null
 	@grep -E "^finish:" $(LOGS)/6_finish.log
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
 		klayout -n sg13g2 -zz -r scripts/stream_gds.py -rd build=$(BUILD) > $(LOGS)/6_stream.log 2>&1
