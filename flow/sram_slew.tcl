@@ -102,8 +102,7 @@ proc sram_slew_groups {fraction} {
 # driver and the buffer each drive half of the wire. Inputs named in the dict skip (full pin names), which an edit
 # of the same stage has moved to another net, are left out. Returns the number of buffers.
 proc sram_slew_buffer {groups prefix {skip {}}} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
     foreach group $groups {
         lassign $group net_name sram driver all_loads slew limit
@@ -129,18 +128,22 @@ proc sram_slew_buffer {groups prefix {skip {}}} {
         set n [llength $loads]
         set x [expr {($dx + $sx / double($n)) / 2.0 / $dbu}]
         set y [expr {($dy + $sy / double($n)) / 2.0 / $dbu}]
-        incr count
-        set serial 0
-        while {[$block findInst ${prefix}_[incr serial]] ne "NULL"} {}
-        set buffer ${prefix}_$serial
-        puts [format "sram_slew: %s drives %d inputs of %s at %.3f ns (limit %.4f); %s at (%.1f, %.1f)" \
-            [[$driver getInst] getName] $n $sram $slew $limit $buffer $x $y]
+        set buffer ${prefix}_[incr count]
         set options [list -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name $buffer -net_name ${buffer}_net \
             -location [list $x $y]]
         if {$n > 1} {
             lappend options -net $net_name
         }
         insert_buffer {*}$options
+        # insert_buffer makes the name unique by a serial, so log the name of the cell that now drives the inputs
+        set placed ""
+        foreach other [[[lindex $loads 0] getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set placed [[$other getInst] getName]
+            }
+        }
+        puts [format "sram_slew: %s drives %d inputs of %s at %.3f ns (limit %.4f); %s asked at (%.1f, %.1f)" \
+            [[$driver getInst] getName] $n $sram $slew $limit $placed $x $y]
     }
     return $count
 }
