@@ -83,7 +83,10 @@ version bits of its IDCODE (:doc:`interface`, Test access port).
 No release is signed off, since only ``SIGNOFF PASS`` is. A release run allows nothing open, so ``signoff run
 --release`` cannot pass while the tool rows below stand. It ended ``SIGNOFF FAIL`` on the routing row alone on
 release 1.0 (run 13) and was not run on releases 1.1 to 2.0. Commit 4c76241 is the last that changes an input of
-release 2.0's layout, checks or sign-off (its tool row); the records of run 20 land after it.
+release 2.0's layout, checks or sign-off (its tool row); the records of run 20 land after it. Commit 35fb2f9 adds
+the SRAM-input slew rule to the stages of both parts from the drive stage on, as the mend of part 0x5048's fill-timing
+miss (``runs/release_2_0_sram_slew.rst``); no layout made with it is finished and judged, so the layouts of run 20
+stay current.
 
 Release 2.0
 -----------

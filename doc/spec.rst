@@ -2011,7 +2011,11 @@ gates off the tree's delay cells and slow leaves onto leaves of the tree proper 
 func, capture, bist, shift, tap and func mode through ``flow/lanes8/eco.tcl``, which keeps the repairs off the global
 routes that a round does not hold (``RSZ-0074``) and reads the constraints again after the extraction. After the
 hold stage the drive stage runs again on the hold stage's extraction with the fill grounded
-(``flow/lanes8/drive_again.tcl``), and ``flow/lanes8/supplies.tcl`` joins the supplies of held cells.
+(``flow/lanes8/drive_again.tcl``), and ``flow/lanes8/supplies.tcl`` joins the supplies of held cells. From commit
+35fb2f9 on, the drive, hold and second drive stages first give every SRAM input at or over 80% of its own slow-corner
+Liberty slew limit a ``buf_8`` halfway along its net (``flow/sram_slew.tcl``), and a final SRAM drive stage
+(``flow/sram_drive.tcl``) applies the same rule after the supplies, on the extraction with the GDS fill grounded,
+before the finish. Run 20's layouts were made before that commit.
 
 The figures of the closed layout (run 18, ``make signoff-lanes8``):
 

@@ -233,6 +233,27 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - 0
      - 775,202 and 856,576
      - :doc:`release_2_0`
+   * - 21
+     - release 2.0, LANES 8, flow at 35fb2f9
+     - final SRAM drive stage and finish on run 20's database of part 0x5048; fill timing measured by hand, no
+       sign-off (stopped, then its build folder lost)
+     - +0.009 with the GDS fill grounded
+     - \-
+     - +0.028 with the GDS fill grounded
+     - 0
+     - \-
+     - \-
+     - :doc:`release_2_0_sram_slew`
+   * - 22
+     - release 2.0, LANES 8, flow at 3165151
+     - clean build with the rule, started; spare placement when this row was written
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release_2_0_sram_slew`
 
 Run 6 is the first layout pass. Its slack is from OpenRCX parasitics, one corner per session, in func mode. The slack
 of runs 8 to 18 is the sign-off's, on its own extraction with maximum RC at the slow corner, over all five modes.

@@ -351,11 +351,11 @@ The own checks of each part (logs in ``build/pdet_rel2/checks/own`` and ``build/
    check-fill-timing (0x5048): fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_array.u_coef.u_mem/A_DIN[35] 0.6094 ns (at most 0.5952)
 
 The slew miss of part 0x5048 is on the net from the hold delay cell ``hold8847`` (``sg13g2_dlygate4sd3_1``), which
-the func ECO round put about 270 um from the pin. On the drive stage's extraction with the database fill grounded
-the pin read 0.551 ns (92.5% of its limit), and the GDS adds the front-end fill's metal boxes beside the database
-fill (458,244 boxes against 128,684 shapes), which take it to 0.609 ns. The hold stage buffers the drivers of SRAM
-inputs within 10% of their limit, so this net was left as it was. The mend is a strong buffer after the delay cell,
-or a wider margin in that rule, and a new finish and sign-off of the part; neither has run.
+the func ECO round put about 270 um from the pin. The stages read extractions with the GDS fill grounded, front-end
+fill included. The pin read 0.551 ns (92.6% of its limit) on the second drive stage's extraction of
+``5_hold_first.odb``, within both SRAM-slew rules of this flow, and that stage's detailed route lengthened its net from
+268.5 to 284.7 um without touching its pins, which took it to 0.609 ns. ``runs/release_2_0_sram_slew.rst`` gives the
+cause and the rule that the flow applies since commit 35fb2f9.
 
 The final layouts, from each part's ``6_final.def`` with the metal fill drawn over the core (``make picture-rel2``
 and ``make picture-lanes8``):
@@ -377,7 +377,8 @@ What failed or went unchecked
 * Neither part is signed off. Part 0x5044 ended ``SIGNOFF FAIL`` on the bond-pad routing item, a tool fault whose
   row was added after the run started; part 0x5048 ended ``SIGNOFF OPEN`` on the same item.
 * Part 0x5048 fails ``make check-fill-timing`` on one SRAM input over its slew limit with the GDS fill grounded
-  (0.609 ns, limit 0.595 ns). It is not mended.
+  (0.609 ns, limit 0.595 ns). The flow's rule is mended at commit 35fb2f9 (``runs/release_2_0_sram_slew.rst``); this
+  layout keeps the miss.
 * ``make signoff`` as one command, both parts under one make, was not run: the two parts ran as ``make
   signoff-rel2`` and ``make signoff-lanes8`` side by side, the same recipes. Its power checks shared a folder until
   commit 171ac42, and the power checks alone ran again after it.
