@@ -246,7 +246,7 @@ dash means that the stage was not reached, so the figure does not exist yet.
      - :doc:`release_2_0_sram_slew`
    * - 22
      - release 2.0, LANES 8, flow at 3165151
-     - clean build with the rule, started; spare placement when this row was written
+     - clean build with the rule: run 20's figures through the ECO rounds; drive stage with the rule (75 SRAM nets buffered); stopped in the hold stage
      - \-
      - \-
      - \-

@@ -79,11 +79,37 @@ Run 22 builds part 0x5048 from a clean clone at commit 3165151 with its build fo
 synthesis, placement, the tree and every stage after it run with the new rule in the drive, hold and second drive
 stages, then the final SRAM drive stage, the finish and the sign-off with its own checks.
 
-Its stages through the tree's repairs and the TAP reset tree give run 20's figures: core_clk +0.005 ns at placement
-on an ideal clock, 4,946 sinks with insertion 3.097 ns, skew 0.316 ns and clock-pin slew 0.120 ns (estimate),
-func -0.180 ns and capture -0.226 ns after the repairs, and the reset tree -0.204 to -0.068 ns. The run had not
-reached its route when this record was written, and a stop of the session ends it; make resumes from the last saved
-stage.
+Its stages up to the drive stage give run 20's figures, at 12 threads alone on the machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage, slow corner
+     - Run 22, part 0x5048
+   * - synthesis to placement (5 minutes)
+     - core_clk +0.005 ns, out_clk +5.45 ns, tap_tck +25.33 ns on an ideal clock
+   * - tree, leaves and repairs (estimate)
+     - 4,946 sinks, insertion 3.097 ns, skew 0.316 ns, clock-pin slew 0.120 ns; func -0.180 ns, capture -0.226
+       ns, hold +0.045 ns; TAP reset tree -0.204 to -0.068 ns
+   * - spares and spare leaves (estimate)
+     - 7 of 8 spare leaves moved off delay cells and 3 of 4 into the range, skew 1.111 to 0.458 ns
+   * - route (30 minutes)
+     - global route -0.226 ns, hold +0.050 ns after repair, 13 antenna nets mended to 0
+   * - ECO round func (21 minutes)
+     - -0.023 to +0.054 ns, hold +0.007 to +0.054 ns, 302 SRAM outputs, 1,917 nets routed again
+   * - ECO rounds capture, bist, shift and tap (about 7 minutes each)
+     - met, nothing changed: +0.012 ns, +0.012 ns, +10.87 ns and +19.95 ns setup, hold +0.034 ns or more
+   * - ECO round func, again
+     - +0.053 ns setup and hold, 233 nets routed again; then 115 spare flops released
+
+The drive stage, the first to run with the rule, judged 1,462 SRAM inputs on ``5_eco.odb``'s extraction with the GDS
+fill grounded and found 75 nets at or over 80% of their limit, 33 of them over it (up to 1.512 ns), where run 20's
+drive stage, which buffered only drivers over a limit, buffered 35 drivers in all. It put in 76 buffers (75 by the
+rule, 1 for another driver), routed 150 nets again and mended 26 antenna nets to 0 (about 10 minutes). The hold
+stage was extracting when this record was written. The stop of the session at about 16:55 ends the run; make
+resumes from the last saved stage (``5_drive.odb`` or later) if the build folder survives, and otherwise runs again
+from the start in about 2 hours 10 minutes to this point.
 
 What failed or went unchecked
 -----------------------------
